@@ -8,18 +8,22 @@ SIGNOFF_JOBS ?= 4
 
 export LEVEL BUILD THREADS
 
-.PHONY: help test bench mutants early model fill picture clean
+.PHONY: help test bench mutants early model fill picture signoff clean
 
 help:
 	@echo "make test                  CI checks: lock, design, bench (and mutants) on both levels, shard flow to placement, early sign-off"
 	@echo "make bench                 testbench on the RTL through signoff, both levels"
 	@echo "make LEVEL=fcl_shard place synthesis, floorplan, power grid and placement of one level"
+	@echo "make signoff               both levels to GDS, signoff run on each, and the project's own checks on the final levels"
 	@echo "make model                 Murphi models of the learn protocol and shard pipeline (outside CI)"
 	@echo "make fill                  reference model fill test"
 
 -include flow/synth.mk
 -include flow/pnr.mk
 -include flow/scan.mk
+-include flow/gds.mk
+-include flow/views.mk
+-include flow/checks.mk
 
 # Testbench and function checks, one output folder per level and group
 bench:
@@ -35,6 +39,9 @@ early:
 
 test:
 	bash .ci/checks
+
+signoff:
+	scripts/signoff.sh
 
 model:
 	bash protocol/run_models.sh

@@ -64,6 +64,20 @@ if {$mode_named} {
   set_case_analysis [expr {$mode eq "scan_shift"}] [get_ports test_se]
 }
 
+# In the flow's own reading test_se is free but timed against the 937 ps
+# clock, where its tree across the die takes about 1.5 ns. Every named mode
+# with that clock holds test_se constant, and scan_shift times these paths
+# at its own 10 ns clock, so the flow gives them about 10 ns for setup and
+# keeps hold at the launch edge. Each capture clock gets its own count of
+# its periods, since a count of launch periods moves hold several
+# nanoseconds late on the AXI4-Lite registers.
+if {!$mode_named} {
+  set_multicycle_path -setup -end 10 -from [get_ports test_se] -to [get_clocks clk]
+  set_multicycle_path -hold -end 9 -from [get_ports test_se] -to [get_clocks clk]
+  set_multicycle_path -setup -end 5 -from [get_ports test_se] -to [get_clocks axil_clk]
+  set_multicycle_path -hold -end 4 -from [get_ports test_se] -to [get_clocks axil_clk]
+}
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -90,8 +104,10 @@ set_output_delay {*}$tap -min 0 [get_ports tap_tdo]
 # TAP reset
 # tap_trst_n is asynchronous and clears the TAP registers directly in every
 # mode, since the TAP stays off the chains. Its path on chip is bounded to one
-# core period beyond the port delay, and its removal check is dropped.
-set_max_delay -ignore_clock_latency [expr {0.4 * 40000 + $core_period}] -from [get_ports tap_trst_n]
+# core period beyond the port delay, and its removal check is dropped. The
+# bound keeps the capture clock's latency, because the port delay already
+# counts from the mean arrival at the registers.
+set_max_delay [expr {0.4 * 40000 + $core_period}] -from [get_ports tap_trst_n]
 set_false_path -hold -from [get_ports tap_trst_n]
 
 # TAP crossings
@@ -157,9 +173,10 @@ if {$scan} {
   # first stage of u_core_reset_sync and u_axil_reset_sync while test_mode is 0.
   # Each is bounded to one core period beyond its port delay, with no hold check.
   # In the scan modes the tester drives them through the bypass, and they are
-  # timed there as ordinary inputs.
+  # timed there as ordinary inputs. As for tap_trst_n, the bounds keep the
+  # capture clock's latency.
   set_input_delay {*}$core 0 [get_ports rst_n]
-  set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
-  set_max_delay -ignore_clock_latency [expr {0.5 * 1874 + $core_period}] -from [get_ports s_axil_aresetn]
+  set_max_delay $core_period -from [get_ports rst_n]
+  set_max_delay [expr {0.5 * 1874 + $core_period}] -from [get_ports s_axil_aresetn]
   set_false_path -hold -from [get_ports {rst_n s_axil_aresetn}]
 }

@@ -233,7 +233,11 @@ Crossings and resets
 
 Every crossing keeps a bound. We set a maximum delay with
 ``-ignore_clock_latency`` and drop the hold check with ``set_false_path
--hold``. There are no clock groups and no full false paths.
+-hold``. There are no clock groups and no full false paths. The bounds on the
+asynchronous reset ports (``rst_n``, ``s_axil_aresetn``, ``tap_trst_n``) keep
+the capture clock's latency, because their port delays already count from the
+mean clock arrival at the registers. With the latency ignored on the capture
+side alone, the first top clock tree showed ``tap_trst_n`` 510 ps short.
 
 .. list-table::
    :header-rows: 1
@@ -294,7 +298,12 @@ Use in the flow
 
 The flow reads the SDC with ``SIGNOFF_MODE`` unset. It then gets the
 functional constraints with ``test_se`` left free, so that hold repair also
-covers the shift paths once the chains are stitched. After clock tree
+covers the shift paths once the chains are stitched. At the top, the paths
+from ``test_se`` then get ten core periods for setup in this reading alone,
+since its tree across the die takes about 1.5 ns at SS (``5_scan`` of the top
+read -1,082 ps at one period). This relaxes nothing that sign-off times. Every
+named mode with the 937 ps clock holds ``test_se`` by case analysis, and
+``scan_shift`` times the same paths against its 10 ns clock. After clock tree
 synthesis the flow sets ``::clock_tree_built`` to 1 and reads the file again.
 OpenSTA cannot replace a port delay that has a reference pin, so the file can
 be read only once after the tree is built.

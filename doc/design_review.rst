@@ -1,13 +1,15 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by
-reviewers who had no part in it and who worked concrete cases through it. A
-second reading of the plan added the cases S1 to S4. One later change of
-the architecture, the MISS key moving from the context queues into a delay
-line beside the lookup pipeline, has not been reviewed in this way yet. Each row gives the
-failing case, its severity, the fix now in the specification, and the test
-or run that covers it. Bench runs are named by their ``+test`` argument.
+The plan's design review worked concrete cases through it against the
+requirements before any design work, and a second reading added the cases
+S1 to S4. Three later changes of the architecture have not been reviewed in
+this way yet: the MISS key moving from the context queues into a delay line
+beside the lookup pipeline, the learn completions collected near the spine
+centre, and the counter events registered at their sources and carried west
+through two more registers. Each row gives the failing case, its severity,
+the fix now in the specification, and the test or run that covers it. Bench
+runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +56,8 @@ or run that covers it. Bench runs are named by their ``+test`` argument.
      - SLVT clock buffers on M6 and M7 with the tree's wire RC set for those
        layers, the budget read with the derate, top sinks balanced to the
        shards' mean flop arrival, and the clock port moved north if needed.
-     - insertion and skew script on the clock-tree database (not built yet)
+     - clock tree check (``make clock-check``), flat over both levels on the
+       final netlists
    * - R5
      - A stored flow with a second INSERT queued returned PENDING on every
        header for as long as the command waited.
@@ -87,7 +90,8 @@ or run that covers it. Bench runs are named by their ``+test`` argument.
        it, and the exit had about 250 ps of hold miss in shift.
      - moderate
      - A lockup latch at every change of clock tree, in both directions.
-     - chain check and scan shift simulation (not built yet)
+     - chain check (``make scan-check``) and scan shift simulation of the
+       final databases
    * - R10
      - The kit's macro model ORs writes into the word, so deletes, moves, the
        clearing sweep and March C- fail in simulation.
@@ -101,7 +105,7 @@ or run that covers it. Bench runs are named by their ``+test`` argument.
      - moderate
      - Arbitration in the west column, so that one record crosses, and the
        spine widened to about 44 um.
-     - the top's global-route congestion map (not built yet)
+     - the top's global-route congestion report (``7_groute``)
    * - R12
      - With the shard's pins on its long edge the top would be 2.8:1.
      - moderate
@@ -118,7 +122,7 @@ or run that covers it. Bench runs are named by their ``+test`` argument.
      - About five hold buffers on each of the 1,380 macro inputs of a shard.
      - note
      - Superseded by S3.
-     - hold-buffer count after clock-tree repair (not built yet)
+     - hold-buffer count after clock-tree repair (``6_cts`` log)
    * - S1
      - With every header missing and the agent taking one report every four
        cycles, a miss takes each freed FIFO entry first, so no LEARN record
@@ -143,7 +147,8 @@ or run that covers it. Bench runs are named by their ``+test`` argument.
      - The macros are clocked earlier than the registers that drive them, by
        about 50 ps at the fast corner, and the setup lost on the macro
        inputs is budgeted at the slow corner.
-     - hold-buffer count and macro input timing after the clock tree (not built yet)
+     - hold-buffer count and macro input timing after the clock tree
+       (``6_macro_clock.rpt``, ``6_macro_inputs.rpt``)
    * - S4
      - A start bit high across ``rst_n`` passed the reset synchronizer as a
        new rising edge and restarted MBIST.

@@ -19,12 +19,13 @@ Shard
 Tiers and bands
 ~~~~~~~~~~~~~~~
 
-The die is 176.688 by 253.8 with the core 1.08 inside it on every side. The
+The die is 164.16 by 238.68 with the core 1.08 inside it on every side. The
 macros stand upright in R0, 16.72 wide and 84 tall, with their pins on the
 west edge. Way 0 (``u_sram0`` to ``u_sram4``) is flush with the north edge of
-the core and way 1 (``u_sram5`` to ``u_sram9``) stands in the middle. Each
-column of macros is 28.512 from the next, so every macro has a pin channel of
-11.79 on its west side (11.77 for the first column, against the core edge).
+the core and way 1 (``u_sram5`` to ``u_sram9``) stands one tier band lower.
+Each column of macros is 28.512 from the next, so every macro has a pin
+channel of 11.79 on its west side (11.77 for the first column, against the
+core edge).
 
 .. list-table:: Regions of the shard core (x from the west, y from the south edge of the die)
    :header-rows: 1
@@ -34,39 +35,41 @@ column of macros is 28.512 from the next, so every macro has a pin channel of
      - y
      - contents
    * - south band
-     - 1.08 to 175.608
-     - 1.08 to 64.704
+     - 1.08 to 163.08
+     - 1.08 to 49.584
      - pins, input register, pending tracker, engine, way 1 compares
    * - way 1 tier
      - 12.852 to 143.62
-     - 64.704 to 148.704
+     - 49.584 to 133.584
      - ``u_sram5`` to ``u_sram9`` and their pin channels
    * - tier band
-     - 1.08 to 175.608
-     - 148.704 to 168.72
+     - 1.08 to 163.08
+     - 133.584 to 153.6
      - way 0 read registers and compares
    * - way 0 tier
      - 12.852 to 143.62
-     - 168.72 to 252.72
+     - 153.6 to 237.6
      - ``u_sram0`` to ``u_sram4`` and their pin channels
    * - east column
-     - 143.62 to 175.608
-     - 1.08 to 252.72
+     - 143.62 to 163.08
+     - 1.08 to 237.6
      - overflow of the south band logic
 
-We do not fence any unit. In the current run the placer put 85% of the pending
-tracker in the south band and 13% in the east column, and the read path of
-each way sits in the channels beside its macros.
+We do not fence any unit, and the read path of each way sits in the
+channels beside its macros.
 
 Sizing the outline
 ~~~~~~~~~~~~~~~~~~
 
 Utilization is counted as cells, taps and macros over the core, and the
-routed shard must come to 52%. Synthesis understates the final area, so the
-outline was fixed from a placed and repaired run, with the cell area that
-later stages add counted on top of it.
+routed shard must come to 52%. The outline was first taken from the old
+netlist (PENDING_DEPTH 16, 43,676 cells) and was far too large for the
+current one, so we placed and repaired the current netlist on a trial
+outline of 164.16 by 240.84 and measured what each stage adds. The table
+comes from the run that was then taken through the clock tree on the final
+outline.
 
-.. list-table:: Area of the routed shard, from the placed run of the current netlist
+.. list-table:: Area of the routed shard
    :header-rows: 1
 
    * - item
@@ -76,45 +79,48 @@ later stages add counted on top of it.
      - 14,045
      - ten times 16.72 by 84
    * - taps
-     - 278
-     - 9,518 TAPCELL
-   * - standard cells after repair_design
-     - 6,664
-     - 46,125 cells, 597 um2 of them repair buffers
+     - 260
+     - 8,914 TAPCELL, endcaps included
+   * - standard cells after placement and repair
+     - 4,665
+     - 32,948 cells in ``5_place``, 5% over synthesis
+   * - clock tree, macro branch, hold and setup repair
+     - 141
+     - measured in ``6_cts``: 187 tree buffers, 12 macro branch buffers,
+       1,418 hold buffers
    * - scan flops
-     - 687
-     - 9,421 flops, each 0.0729 larger as SDFHx1
-   * - hold buffers
-     - 400
-     - estimate, with the macro clock branch delayed instead of five buffers an input
-   * - clock tree
-     - 150
-     - estimate
+     - 478
+     - 6,561 flops, each 0.0729 larger as SDFHx1 (estimate)
    * - growth to routing
-     - 400
-     - estimate
+     - 280
+     - about 6% of the cells (estimate)
    * - total
-     - 22,624
+     - 19,869
      -
 
-At 52% this needs a core of 43,500. The width is set by the top's aspect
-ratio rather than by the shard, as the next section shows, and we took a core
-of 3,232 sites by 932 rows (174.528 by 251.64, 43,918), which gives 51.5% for
-the total above. The height is eight rows times a whole number plus four
-rows, which keeps way 0 flush with the core edge on the M4 grid.
+At 52% this needs a core of 38,200. We took 3,000 sites by 876 rows
+(162.0 by 236.52, 38,316), which gives 51.9% for the total above and 49.9%
+for the clock tree database as it stands. The width is a multiple of eight
+sites. The height is eight rows times a whole number plus four, which keeps
+way 0 flush with the core edge on the M4 grid, and it leaves a south band of
+48.5, against the 44 that the plan asked for. The top's aspect ratio comes
+out at 1.39:1 with this shard, so it no longer ties the shard's width.
 
-One point of utilization is 439 um2 of cells. The figures for hold, the tree
-and routing growth are early estimates, and the setup repair after the tree
-can add more, since placement still reads a worst slack of -116 ps. If the routed
-shard leaves the window of 50 to 54%, the outline is resized here and the
-top follows.
+One point of utilization is 383 um2 of cells. Two figures can still move
+it. Hold repair after scan stitching will see the shift paths, and the
+clock tree after a routed extraction may add buffers. If the routed shard
+leaves the window of 50 to 54%, the outline is resized here and the top
+follows.
 
 Pins
 ~~~~
 
-Every signal pin is on the south edge, on M5, 0.5 long and on a track. The
-457 pins are spread evenly from x = 2 to x = 174.688 (0.378 apart) in data-flow
-order from west to east:
+Every signal pin is on the south edge, on M5, 0.5 long and on a track.
+``clk`` stands alone at the middle of the edge (x = 82.08), just below the
+root of the register tree. With the pin at the east end of the edge, as it
+was first, the wire from the pin to the root cost 45 ps more at SS. The
+other 456 pins are spread evenly over x = 2 to 81.08 and 83.08 to 162.16 in
+data-flow order from west to east:
 
 #. request bus (``req_valid``, ``req_op``, ``req_key``, ``req_h0``,
    ``req_h1``, ``req_sig``, ``req_tid``, ``req_queue``, ``req_rule``,
@@ -122,12 +128,13 @@ order from west to east:
 #. response (``rsp_``)
 #. completion (``lcp_``)
 #. MBIST (``mbist_``)
-#. ``clk`` and ``rst_n``
+#. ``rst_n``
 #. test (``test_mode``, ``test_se``, ``test_si``, ``test_so``)
 
 Bus bits run from bit 0 up. Mirroring about the x axis keeps this order, so
 the north and the south row of the top see the same pin order along the
-spine.
+spine, and every shard's clock pin lies on the spine edge at the middle of
+the shard.
 
 Taps and keep-outs
 ~~~~~~~~~~~~~~~~~~
@@ -176,9 +183,9 @@ Top
 Outline
 ~~~~~~~
 
-The die is 785.97 by 560.52 (1.402:1) with the core 4.32 inside it. From west
-to east it holds the west column (40.32), then four shards with channels of
-10.08 between them. From south to north it holds the south row in MX, the
+The die is 735.858 by 530.28 (1.388:1) with the core 4.32 inside it. From
+west to east it holds the west column (40.32), then four shards with channels
+of 10.08 between them. From south to north it holds the south row in MX, the
 spine (44.28) and the north row in R0. The rows are flush with the north,
 south and east edges of the core, the east end less than a site short
 because the core is rounded up to whole sites.
@@ -191,22 +198,20 @@ because the core is rounded up to whole sites.
      - y
      - orientation
    * - ``u_shard0`` to ``u_shard3``
-     - 44.64, 231.408, 418.176, 604.944
-     - 302.4
+     - 44.64, 218.88, 393.12, 567.36
+     - 287.28
      - R0
    * - ``u_shard4`` to ``u_shard7``
-     - 44.64, 231.408, 418.176, 604.944
+     - 44.64, 218.88, 393.12, 567.36
      - 4.32
      - MX
 
-The width is 2 x 4.32 + 40.32 + 4 x 176.688 + 3 x 10.08 and the height is
-2 x 4.32 + 2 x 253.8 + 44.28. For the 1.4:1 target this ties the shard's width
-to about 0.7 times its height, which is why the shard is 176.688 wide although
-its macros and channels take only 142.5 of it. A shard that grows by one row
-pair (0.54) makes the top 1.08 taller.
+The width is 2 x 4.32 + 40.32 + 4 x 164.16 + 3 x 10.08, rounded up to whole
+sites, and the height is 2 x 4.32 + 2 x 238.68 + 44.28. A shard that grows by
+one row pair (0.54) makes the top 1.08 taller.
 
-From the spine centre (x = 393) the farthest shard pin, at the west end of
-``u_shard0``, is about 350 away. The request bus from dispatch and the
+From the spine centre (x = 368) the farthest shard pin, at the west end of
+``u_shard0``, is about 340 away. The request bus from dispatch and the
 return to merge each cover that distance in one cycle.
 
 The spine gives 44.28 of horizontal tracks on M2, M4 and M6 for the one
@@ -225,19 +230,19 @@ Pins
      - layers
      - ports, south to north
    * - west
-     - 6.32 to 277.26
+     - 6.32 to 262.14
      - M4, M6
      - ``test_mode``, ``test_se``, ``test_si``, ``test_so``, ``ing1_``, ``lrn_``
    * - west
-     - 279.26 to 281.26
+     - 264.14 to 266.14
      - M4
      - ``clk``, ``rst_n``
    * - west
-     - 283.26 to 554.2
+     - 268.14 to 523.96
      - M4, M6
      - ``ing0_``, ``s_axil_``, ``tap_``
    * - east
-     - 259.12 to 301.4
+     - 244.0 to 286.28
      - M4, M6
      - ``res1_``, ``rpt_``, ``res0_``
 
@@ -293,6 +298,64 @@ grid too, uses a cut pitch of 0.078, and M8 to M9 uses 0.114. The kit gives
 M8 and M9 no resistance, so the flow's own drop analysis cannot run on this
 grid until they get a ``set_layer_rc``.
 
+Clock tree
+----------
+
+Both levels build their trees in ``flow/cts.tcl`` from SLVT buffers
+(``BUFx4``, ``BUFx8`` and ``BUFx12f``), with clock nets routed on M5 and M6
+in the shard and on M6 and M7 at the top. The estimate of the tree's wires
+uses the RC of those layers (``set_wire_rc -clock -layers``) rather than the
+platform's clock default of 51 ohm/um. Macro clock pins are taken off the
+clock net before the builder runs, because it would otherwise put them on a
+macro tree of its own at an arrival nobody chose. After the tree the stage
+sets ``::clock_tree_built``, reads the SDC again, repairs setup and then
+hold at SS and FF together (hold margin 10 ps) and legalizes.
+
+Shard
+~~~~~
+
+The register tree is the builder's H-tree with clusters of up to 40 sinks
+within 60, five buffers deep. The macros hang on a branch of two levels for
+each row of five: a ``BUFx12f`` beside every clock pin and one at the middle
+of the row. The pins sit at the north end of each macro's west edge, 28.5
+apart, and each is 25 fF, so a single buffer for the row left the far pins
+70 ps behind the near ones. The row buffer is fed from the tree net whose
+arrival brings the row nearest its target at FF, the mean arrival of the 497
+registers that drive the macros less 50 ps.
+
+The nearest net turns out to be the root's own for both rows, and the lead
+is limited by the wire from the root to the rows. Way 1, 40 above the root,
+leads its drivers by 30 to 36 ps at FF, and way 0 at the far edge by 10 to
+16 ps. That was still enough to take every macro input out of hold repair.
+No hold buffer in the run drives a macro input, and the worst macro input
+has 14 ps of hold slack at FF and 17 ps of setup slack at SS. The 1,418 hold
+buffers all end at flops, nearly all at the shard's input registers, whose
+inputs have a minimum delay of 0 against the mean clock arrival while the
+registers themselves are clocked up to 40 ps after the mean.
+
+Top
+~~~
+
+The eight shard clock pins all lie on the spine edges, at x = 126.7, 301.0,
+475.2 and 649.5, with a north and a south pin in each column. They get an
+H-tree of their own along the spine centre: a buffer for each column, one
+for each pair of columns and one between the pairs, with a repeater on
+every stretch longer than 90 and a trunk of repeaters from the port at the
+west edge. Every path from the port to a shard pin is therefore the same
+671 of wire.
+
+One builder tree over all of the top's own 8,630 core flops spans the west
+column and the spine and came to 460 ps at SS from its root alone, so the
+flops are split into regions, each half of the west column and the stretch
+of spine nearest each column of shards, and each region gets a compact tree.
+Each region root is fed from an H-tree net within 270 through a buffer
+beside that net's driver, so that the shard tree sees one small load there.
+The target is the shards' mean flop arrival, the mean pin arrival plus the
+middle of the internal latency that the shard's SS view gives, and a region
+whose taps are all too early gets a chain of ``BUFx4`` delay buffers ahead
+of its root. The AXI4-Lite tree comes in on its own port and gets a chain of
+its own to the core flops' mean arrival.
+
 Checks
 ------
 
@@ -311,13 +374,31 @@ global placement of the shard:
 * a port missing from the pin plan,
 * a supply pin without a net after ``global_connect``, or a supply net that
   ``check_power_grid`` finds open (macros and taps only before detailed
-  placement, every cell after it).
+  placement, every cell after it),
+* global routing that still overflows after its iterations (the route is
+  then kept as ``7_groute_overflow.odb`` and ``7_groute.odb`` is not
+  written).
+
+Rebuilds
+~~~~~~~~
+
+A stage is rebuilt when the content of its inputs changes, never for a date
+alone. Each stage has a stamp in ``build/LEVEL/stamps/`` that lists the
+sha256 of its inputs: its scripts, the level's settings, the SDC, the
+previous stage's checkpoint, and for synthesis the RTL files named in the
+design file and that list itself. The stamp is rewritten only when the list
+changes, and the stage depends on the stamp alone. A ``touch`` of an input
+therefore rebuilds nothing, while a new netlist that differs by one gate
+rebuilds every later stage. Note that ``make -n`` cannot show what would run,
+because the stamps are only compared when their recipes run. From the top,
+the shard's own make is asked every time for the checkpoint that the views
+are written from, so a changed shard reaches the top's views.
 
 Floorplan check
 ~~~~~~~~~~~~~~~
 
 ``make LEVEL=fcl_shard check-floorplan`` holds the most advanced placed
-database to the targets below and ends with ``FLOORPLAN CHECK PASS``,
+database (``4_gplace`` to ``7_groute``) to the targets below and ends with ``FLOORPLAN CHECK PASS``,
 ``OPEN`` or ``FAIL``. ``make check-floorplan-bad`` overlays
 ``tests/cases/floorplan_turned_sram.def`` (``u_sram7`` mirrored so that its
 pins face east, and ``rsp_valid`` moved to the north edge) on the same
@@ -330,8 +411,8 @@ database and passes only if the check rejects it.
      - rule
    * - utilization
      - shard only, 50 to 54% when routed, shifted down at earlier stages by the
-       area still to come (scan, hold, tree, routing, and repair before
-       ``5_place``)
+       area still to come, from the sizing table (scan 0.0729 a flop, hold
+       110, tree 30, routing 280, and 20 of repair before ``5_place``)
    * - channels
      - every gap between two macros facing each other east to west, and the
        halo, at most 12
@@ -355,41 +436,108 @@ database and passes only if the check rejects it.
 The bands between macro rows (the tier band and the spine) hold logic and are
 reported with their height, not limited.
 
-Placement results
------------------
+Results
+-------
 
-Both levels were taken through ``5_place`` with the netlists of the current
-synthesis (43,676 shard cells, the top with the shard as a black box). Timing
-is setup at the slow corner with ideal clocks and placement parasitics. The
-SRAM has a typical view only, and the top reads the shard through views
-written from the placed shard, so the top's figures are estimates.
+The shard was taken through the clock tree stage with the netlist of the
+shard RTL as it stood at 03:15 (32,948 placed and repaired cells), and
+through global routing from that database. The top was taken through the
+clock tree stage with the shard's views written from the shard's clock
+tree database and its own netlist as placed at 03:21. The SRAM has a
+typical view only, and the top reads the shard through its views, so every
+top figure is an estimate. Arrivals are late ones, derates included, from
+placement parasitics unless noted.
 
-.. list-table:: Placed results
+.. list-table:: Runs
    :header-rows: 1
 
-   * - level
+   * - level and stage
+     - setup WNS / TNS at SS (ps)
+     - hold WNS at SS / FF (ps)
+     - overflow
      - utilization
-     - WNS (ps)
-     - TNS (ns)
-     - global route overflow
-     - worst path
-   * - ``fcl_shard``
-     - 47.8%
-     - -116
-     - -37.3
-     - 0
-     - ``rst_n`` input to the engine's slot registers
-   * - ``fcl_top``
+     - cells
+   * - shard ``5_place``
+     - 0 / 0 (ideal clocks)
      - not judged
-     - -595
-     - -17.0
+     - 0 (estimate)
+     - 49.5%
+     - 32,948
+   * - shard ``6_cts``
+     - +16.9 / 0
+     - +26.6 / +7.2
+     - not routed
+     - 49.9%
+     - 34,564
+   * - shard ``7_groute``
+     - -705.5 / -14,181
+     - +0.7 / -22.1
      - 0
-     - ``u_report`` miss count to ``u_counters`` across the die
+     - not written
+     - 34,564
+   * - top ``6_cts``
+     - -510.5 / -60,920
+     - +23.3 / -49.4
+     - not routed
+     - not judged
+     - 50,937 of its own
 
-The shard's reset arrives 500 ps into the cycle and fans out to every
-register, and the top's miss count crosses from the report FIFO at the east
-end of the spine to the counters in the west column. Neither is repaired at
-placement, since setup repair runs once the clock tree exists.
+.. list-table:: Clock trees at SS
+   :header-rows: 1
 
-The IR drop of either grid, the sign-off DRC deck on the via arrays and the
-scan chains have not been checked yet.
+   * - tree
+     - insertion (ps)
+     - skew (ps)
+     - limit
+   * - shard flops, from the port with the SDC's driving cell
+     - 182.7 to 249.7
+     - 67.0
+     - 210 and 50 inside a shard
+   * - shard flops, from the root buffer's input
+     - 127.8 to 194.8
+     - 67.0
+     -
+   * - top, shard clock pins
+     - 424.0 to 427.2
+     - 3.2
+     - 330 to the pin
+   * - top, its own core flops
+     - 569.3 to 753.2
+     - 183.9
+     - 595 and 100 flat
+   * - top, AXI4-Lite flops
+     - 624.6 to 633.5
+     - 9.0
+     - 714
+
+The shard's tree meets 210 ps from its root but not from the port, where
+the driving cell and the 95 um from the pin to the root take 55 ps. Its
+skew of 67 ps comes from a few early flops (the earliest is a way 0 read
+register at 182.7 ps), since the middle 98% of the flops lie within 28 ps
+(217.5 to 245.7). Hold repair added 1,418 buffers, every one on a
+flop endpoint and none on a macro input.
+
+Global routing of the shard ends without overflow, but only after 50
+further iterations (68 minutes). The detours cost timing: the worst setup
+path at SS, from ``u_lookup.key_at_compare`` into a slot compare, has a
+buffer driving 101 fF and an XOR that takes 1,031 ps behind it, and the
+clock skew at SS grows from 67 to 110 ps. The stage stopped before writing
+``7_groute.odb`` because the router's congestion heat map cannot be read in
+a batch session (GUI-0072), so the script now reports the layer table
+alone. There is no congestion map yet.
+
+At the top the shard pins meet within 3.2 ps, but at 425 ps they are 95 ps
+over the 330 ps budget, and the flat insertion is estimated at 753 ps
+against 595. The west column's north half is the late region: its root is
+fed over 240 um of unrepeated wire from the nearest column buffer, which
+costs 131 ps, so the feed needs repeaters like the H-tree. The shards' own
+flops come to about 548 to 632 ps with their view's internal latency. The
+worst setup path at the top is the ``tap_trst_n`` maximum delay (-510 ps),
+whose input delay counts from the mean clock arrival while its bound
+ignores clock latency, and the next are ingress inputs into late flops of
+the west column (-118 ps). Hold repair added 9,467 buffers and still left
+-49 ps at FF.
+
+The IR drop of either grid, the sign-off DRC deck on the via arrays, the
+scan chains, detailed routing and every figure with extracted parasitics
+have not been checked yet.

@@ -1,4 +1,4 @@
-# Shard views for the top: abstract LEF, or one timing view a session
+# Views of a level: abstract LEF, or one timing view a session
 
 source [file dirname [info script]]/common.tcl
 
@@ -9,7 +9,7 @@ file mkdir $abstract_dir
 read_db $source
 
 if {$view eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $abstract_dir/fcl_shard.lef
+  write_abstract_lef -bloat_occupied_layers $abstract_dir/$level.lef
 
 } else {
   # Constraints without driving cells
@@ -48,9 +48,14 @@ if {$view eq "lef"} {
   read_timing_views $corner
   read_constraints
   set_wire_parasitics
-  set_wire_rc -clock -layers $clock_rc_layers
-  estimate_parasitics -placement
+  set spef [file rootname $source].spef
+  if {$stage eq "9_final" && [file exists $spef]} {
+    read_spef $spef
+  } else {
+    set_wire_rc -clock -layers $clock_rc_layers
+    estimate_parasitics -placement
+  }
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name fcl_shard_$view -cell_name fcl_shard \
-    $abstract_dir/fcl_shard_$view.lib
+  write_timing_model -library_name ${level}_$view -cell_name $level \
+    $abstract_dir/${level}_$view.lib
 }

@@ -1,15 +1,17 @@
 # Clock arrivals and the reports of the clock tree stages
 
 # Clock arrival at a clock pin
-# The rising edge's early (min) or late (max) arrival in ps at one corner,
-# derates included, read from the timer's path tags.
-proc clock_arrival {pin corner side} {
+# The rising edge's early (min) or late (max) arrival in ps of one clock at
+# one corner, derates included, read from the timer's path tags. Empty where
+# that clock's rising edge does not reach the pin.
+proc clock_arrival {pin corner side {clock clk}} {
   set vertex [lindex [$pin vertices] 0]
   set found {}
   set paths [$vertex path_iterator rise $side]
   while {[$paths has_next]} {
     set path [$paths next]
-    if {[regexp {^\S+ (\S+) \S+ \S+ \^ \(clock} [$path tag] -> scene] && $scene eq $corner} {
+    if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock} [$path tag] -> scene path_clock] &&
+        $scene eq $corner && $path_clock eq $clock} {
       lappend found [$path arrival]
     }
   }
@@ -20,50 +22,89 @@ proc clock_arrival {pin corner side} {
   return [expr {[tcl::mathfunc::$side {*}$found] * 1e12}]
 }
 
+# Late arrivals of one clock over a list of pins, those it misses left out
+proc clock_arrivals {pins corner clock} {
+  set arrivals {}
+  foreach pin $pins {
+    set arrival [clock_arrival $pin $corner max $clock]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  return $arrivals
+}
+
 proc mean {values} {
   return [expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}]
 }
 
-# Flop clock pins, macros left out
-proc flop_clock_pins {} {
+# Register clock pins, flops or blocks
+proc register_clock_pins {blocks} {
   set pins {}
   foreach pin [sta::all_registers -clock_pins] {
     set master [[ord::get_db] findMaster [[[$pin instance] cell] name]]
-    if {$master ne "NULL" && ![$master isBlock]} {
+    if {$master ne "NULL" && [$master isBlock] == $blocks} {
       lappend pins $pin
     }
   }
   return $pins
 }
 
-# Insertion delay and skew over the flops
+proc flop_clock_pins {} {
+  return [register_clock_pins 0]
+}
+
+proc block_clock_pins {} {
+  return [register_clock_pins 1]
+}
+
+# Insertion delay and skew over the flops of each clock
 # Insertion is the latest arrival, skew the spread of late arrivals, at each
-# corner. The root column is the arrival at the first buffer of the tree,
-# which holds the SDC's driving cell at the port and the wire from the pin.
+# corner. The root column is the arrival at the load of the clock port
+# nearest the pin, which holds the SDC's driving cell and that wire.
+# Macros are listed by their clock pins, whose arrival excludes any latency
+# inside them.
 proc report_clock_tree {report} {
   sta::worst_slack_cmd max
-  set pins [flop_clock_pins]
-  set port ""
-  foreach iterm [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set port [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    }
-  }
+  set block [ord::get_db_block]
   set out [open $report w]
-  puts $out [format "%-8s %6s %10s %10s %10s %10s %10s" corner flops "root (ps)" \
+  puts $out [format "%-9s %-7s %6s %10s %10s %10s %10s %10s" clock corner sinks "root (ps)" \
     "first (ps)" "mean (ps)" "last (ps)" "skew (ps)"]
-  foreach corner [sta::scenes] {
-    set late {}
-    foreach pin $pins {
-      lappend late [clock_arrival $pin $corner max]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set source [lindex [get_property $clock sources] 0]
+    set root ""
+    set bterm [$block findBTerm [get_full_name $source]]
+    set port_box [[lindex [$bterm getBPins] 0] getBBox]
+    set nearest ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] - x y
+      set distance [expr {abs($x - [$port_box xMin]) + abs($y - [$port_box yMin])}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set root [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
     }
-    set first [tcl::mathfunc::min {*}$late]
-    set last [tcl::mathfunc::max {*}$late]
-    puts $out [format "%-8s %6d %10.1f %10.1f %10.1f %10.1f %10.1f" $corner [llength $pins] \
-      [clock_arrival $port $corner max] $first [mean $late] $last [expr {$last - $first}]]
+    foreach {kind pins} [list flops [flop_clock_pins] blocks [block_clock_pins]] {
+      foreach corner [sta::scenes] {
+        set late [clock_arrivals $pins $corner $name]
+        if {[llength $late] == 0} {
+          continue
+        }
+        set first [tcl::mathfunc::min {*}$late]
+        set last [tcl::mathfunc::max {*}$late]
+        set root_arrival [expr {$root eq "" ? "-" : [format %.1f [clock_arrival $root $corner max $name]]}]
+        puts $out [format "%-9s %-7s %6s %10s %10.1f %10.1f %10.1f %10.1f" $name $corner \
+          "[llength $late][expr {$kind eq "blocks" ? " b" : ""}]" $root_arrival $first [mean $late] \
+          $last [expr {$last - $first}]]
+      }
+    }
   }
+  puts $out "\nRows marked b are macro clock pins: the SRAMs in the shard, the shards at the top."
   close $out
-  tee -file $report -append -quiet { report_clock_latency }
   tee -file $report -append -quiet { report_clock_skew -setup }
   tee -file $report -append -quiet { report_clock_skew -hold }
 }

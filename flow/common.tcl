@@ -88,6 +88,12 @@ proc set_wire_parasitics {} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
+proc set_routing_adjustments {} {
+  foreach {layer adjustment} $::routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
 # Setup at the slow corner, clocks ideal until the tree is built
 proc report_timing_summary {report} {
   tee -file $report { report_wns -max }

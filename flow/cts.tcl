@@ -3,7 +3,7 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/clock.tcl
 
-read_db $build/5_place.odb
+read_db $build/5_scan.odb
 read_timing_views {slow fast}
 read_constraints
 set_wire_parasitics
@@ -11,32 +11,6 @@ set_wire_rc -clock -layers $clock_rc_layers
 set_dont_use_cells
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
-
-# SRAM clock pins off the register tree
-# Left on the clock net, the SRAMs would get a macro tree of the builder's
-# own with an arrival nobody chose, so they are hung back on afterwards. The
-# top's shards stay on, and the builder balances them by the insertion delay
-# that their timing views give.
-set macro_clock_pins {}
-if {[info exists macro_clock_lead]} {
-  foreach inst [block_instances] {
-    set iterm [$inst findITerm clk]
-    $iterm disconnect
-    lappend macro_clock_pins $iterm
-  }
-}
-estimate_parasitics -placement
-
-# Register tree
-# Dummy loads are left out because the builder finds no physical master for
-# them on this kit (CTS-0118) and stops.
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter -dont_use_dummy_load
-estimate_parasitics -placement
-detailed_placement
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 # Nets of the tree, root first
 proc clock_tree_nets {root} {
@@ -71,8 +45,92 @@ proc sta_pins {iterms} {
 }
 
 proc mean_arrival {pins corner} {
-  return [mean [lmap pin $pins {clock_arrival $pin $corner max}]]
+  return [mean [clock_arrivals $pins $corner clk]]
 }
+
+# Macro clock pins off the register tree
+# Left on the clock net, the SRAMs of the shard and the shards at the top
+# would get a macro tree of the builder's own with an arrival nobody chose,
+# so they are taken off and given branches of their own afterwards.
+set macro_clock_pins {}
+foreach inst [block_instances] {
+  set iterm [$inst findITerm clk]
+  $iterm disconnect
+  lappend macro_clock_pins $iterm
+}
+estimate_parasitics -placement
+
+# Regions of the top's core flops
+# One tree over the whole top spans the west column and the spine, 530 by
+# 735 um, and came to 460 ps at SS. Each region gets a compact tree of its
+# own instead: each quarter of the west column, and the stretch of spine
+# nearest each column of shards. Their roots are fed from the shard tree
+# further down. A root buffer must not be one of the builder's own, or the
+# builder takes its net as built already (CTS-0105) and leaves it alone.
+set tree_nets {}
+if {[info exists shard_clock_segment]} {
+  set column_xs {}
+  foreach iterm $macro_clock_pins {
+    lassign [$iterm getAvgXY] - x y
+    lappend column_xs [um $x]
+  }
+  set column_xs [lsort -real -unique $column_xs]
+  set west_edge [expr {[lindex [ord::get_core_area] 0] + $west_column}]
+  set regions {}
+  foreach iterm [$clock_net getITerms] {
+    if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - x y
+    set x [um $x]
+    lassign [ord::get_core_area] - core_y0 - core_y1
+    set region west_[expr {min(3, int(4 * ([um $y] - $core_y0) / ($core_y1 - $core_y0)))}]
+    if {$x >= $west_edge} {
+      set nearest {}
+      foreach column_x $column_xs {
+        if {$nearest eq "" || abs($x - $column_x) < abs($x - $nearest)} {
+          set nearest $column_x
+        }
+      }
+      set region column[lsearch $column_xs $nearest]
+    }
+    dict lappend regions $region $iterm
+  }
+  set region_roots {}
+  dict for {region iterms} $regions {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] - x y
+      lappend xs [um $x]
+      lappend ys [um $y]
+    }
+    insert_buffer -buffer_cell $region_root_buffer -net [$clock_net getName] -load_pins [sta_pins $iterms] \
+      -location [list [format %.3f [mean $xs]] [format %.3f [mean $ys]]] \
+      -buffer_name clock_region_$region -net_name clock_region_${region}_net
+    set net [[lindex $iterms 0] getNet]
+    lappend tree_nets [$net getName]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend region_roots [list $region [[$iterm getInst] findITerm A] $iterms]
+      }
+    }
+  }
+  lappend tree_nets {*}$cts_other_nets
+}
+estimate_parasitics -placement
+
+# Register tree
+# Dummy loads are left out because the builder finds no physical master for
+# them on this kit (CTS-0118) and stops.
+set cts_nets [expr {[llength $tree_nets] ? [list -clk_nets $tree_nets] : {}}]
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter -dont_use_dummy_load {*}$cts_nets
+estimate_parasitics -placement
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 # Macro branch
 # The macros hang on a branch of two levels for each row: a buffer beside
@@ -129,7 +187,7 @@ if {[info exists macro_clock_lead]} {
       estimate_parasitics -placement
       insert_buffer -buffer_cell $macro_clock_buffer -net [$first_tap getName] \
         -load_pins [sta_pins [list $iterm]] -location [list [expr {[um $x] - 1.0}] [expr {[um $y] - 1.0}]] \
-        -buffer_name macro_clock_pin -net_name macro_clock_pin
+        -buffer_name macro_clock_pin -net_name macro_clock_pin_net
     }
     set pin_buffers {}
     foreach iterm [$first_tap getITerms] {
@@ -140,7 +198,7 @@ if {[info exists macro_clock_lead]} {
     set centre [list [mean $xs] [expr {[mean $ys] - 1.0}]]
     insert_buffer -buffer_cell $macro_row_buffer -net [$first_tap getName] \
       -load_pins [sta_pins $pin_buffers] -location $centre \
-      -buffer_name macro_clock_row$row_index -net_name macro_clock_row$row_index
+      -buffer_name macro_clock_row$row_index -net_name macro_clock_row${row_index}_net
     set row_buffer [[lindex $pin_buffers 0] getNet]
     foreach iterm [$row_buffer getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -187,6 +245,255 @@ if {[info exists macro_clock_lead]} {
     }
   }
   puts $out "\nArrivals are late ones at FF, the drivers' as the mean over the row."
+  close $out
+}
+
+# Shard tree
+# The shards' clock pins all lie on the spine edges, in four columns of a
+# north and a south pin. They get an H-tree along the spine centre, with a
+# buffer for each column, one for each pair of columns and one between the
+# pairs, repeaters on every stretch longer than the segment setting, and a
+# trunk of repeaters from the port. Every path from the port to a shard pin
+# has the same length of wire, and the region trees of the top's own flops
+# are fed from this tree further down.
+proc clock_buffer {pins x y name} {
+  insert_buffer -buffer_cell $::shard_clock_buffer -net [$::clock_net getName] \
+    -load_pins [sta_pins $pins] -location [list [format %.3f $x] [format %.3f $y]] \
+    -buffer_name $name -net_name ${name}_net
+  foreach iterm [[[lindex $pins 0] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] findITerm A]
+    }
+  }
+}
+
+# Repeaters on a feed to a region's root, on an L from the tap: along the
+# spine first and then up or down the region's column, so that none stands
+# over a shard. Returns the first repeater's input, or the root pin.
+proc clock_feed {pin from_x from_y to_x to_y} {
+  set run [expr {abs($to_x - $from_x)}]
+  set rise [expr {abs($to_y - $from_y)}]
+  set length [expr {$run + $rise}]
+  set count [expr {int(ceil($length / $::shard_clock_segment)) - 1}]
+  for {set k 1} {$k <= $count} {incr k} {
+    set back [expr {$length * $k / ($count + 1.0)}]
+    if {$back <= $rise} {
+      set x $to_x
+      set y [expr {$to_y + ($from_y - $to_y) * $back / max($rise, 1e-6)}]
+    } else {
+      set x [expr {$to_x + ($from_x - $to_x) * ($back - $rise) / max($run, 1e-6)}]
+      set y $from_y
+    }
+    set pin [clock_buffer [list $pin] $x $y clock_feed_repeater]
+  }
+  return $pin
+}
+
+proc clock_stretch {pin from_x to_x y} {
+  set count [expr {int(ceil(abs($to_x - $from_x) / $::shard_clock_segment)) - 1}]
+  for {set k 1} {$k <= $count} {incr k} {
+    set x [expr {$to_x + ($from_x - $to_x) * $k / ($count + 1.0)}]
+    set pin [clock_buffer [list $pin] $x $y shard_clock_repeater]
+  }
+  return $pin
+}
+
+# Delay chain ahead of a tree root
+# One buffer goes in first at the root and is measured, then as many more
+# as the remaining gap calls for, until the mean late arrival of the
+# tree's flops at SS is within half a stage of the target. Returns the
+# number of stages.
+proc delay_to_target {root_pin clock pins target} {
+  lassign [[$root_pin getInst] getLocation] x y
+  set location [list [um $x] [um $y]]
+  sta::worst_slack_cmd max
+  set arrival [mean [clock_arrivals $pins slow $clock]]
+  set stages 0
+  set stage_delay ""
+  set count [expr {$target - $arrival > 0 ? 1 : 0}]
+  while {$count > 0 && $stages < $::clock_delay_limit} {
+    for {set k 0} {$k < $count} {incr k} {
+      insert_buffer -buffer_cell $::clock_delay_buffer -net [[$root_pin getNet] getName] \
+        -load_pins [sta_pins [list $root_pin]] -location $location \
+        -buffer_name clock_delay -net_name clock_delay_net
+      foreach iterm [[$root_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set root_pin [[$iterm getInst] findITerm A]
+        }
+      }
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set previous $arrival
+    set arrival [mean [clock_arrivals $pins slow $clock]]
+    if {$stage_delay eq ""} {
+      set stage_delay [expr {max(1.0, $arrival - $previous)}]
+    }
+    incr stages $count
+    set count [expr {max(0, min(round(($target - $arrival) / $stage_delay), $::clock_delay_limit - $stages))}]
+  }
+  return $stages
+}
+
+if {[info exists shard_clock_segment]} {
+  foreach iterm $macro_clock_pins {
+    $iterm connect $clock_net
+  }
+  estimate_parasitics -placement
+  set columns {}
+  foreach iterm $macro_clock_pins {
+    lassign [$iterm getAvgXY] - x y
+    dict lappend columns [format %.3f [um $x]] $iterm
+  }
+  set nodes {}
+  foreach x [lsort -real [dict keys $columns]] {
+    lappend nodes [list [clock_buffer [dict get $columns $x] $x $spine_centre shard_clock_column] $x]
+  }
+  while {[llength $nodes] > 1} {
+    set next {}
+    foreach {a b} $nodes {
+      lassign $a pin_a x_a
+      lassign $b pin_b x_b
+      set x [expr {($x_a + $x_b) / 2}]
+      set pin_a [clock_stretch $pin_a $x $x_a $spine_centre]
+      set pin_b [clock_stretch $pin_b $x $x_b $spine_centre]
+      lappend next [list [clock_buffer [list $pin_a $pin_b] $x $spine_centre shard_clock_branch] $x]
+    }
+    set nodes $next
+  }
+  lassign [lindex $nodes 0] pin x
+  set port_x [um [[[lindex [[$block findBTerm clk] getBPins] 0] getBBox] xMax]]
+  set pin [clock_stretch $pin [expr {$port_x + 2.0}] $x $spine_centre]
+  set trunk_pin [clock_buffer [list $pin] [expr {$port_x + 2.0}] $spine_centre shard_clock_trunk]
+
+  # Other loads of the port, such as the scan leg of the AXI4-Lite clock
+  # mux, get a buffer beside the port so that their wire does not load the
+  # trunk's first stage.
+  set others {}
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal] && $iterm ne $trunk_pin} {
+      lappend others $iterm
+    }
+  }
+  if {[llength $others] > 0} {
+    insert_buffer -buffer_cell $clock_delay_buffer -net [$clock_net getName] -load_pins [sta_pins $others] \
+      -location [list [expr {$port_x + 3.0}] [expr {$spine_centre + 1.0}]] \
+      -buffer_name clock_port_side -net_name clock_port_side_net
+  }
+  estimate_parasitics -placement
+
+  # Region feeds
+  # The shards' internal latency is taken as the middle of the earliest and
+  # latest clock path that their SS view gives, and every region aims at
+  # the shards' mean flop arrival. A feed is repeated like the shard tree
+  # and is taken to cost 0.5 ps an um, the measured cost of a repeated
+  # stretch at SS. An early tap costs little, because a delay chain ahead
+  # of the region's root makes up the difference, and a late one costs
+  # three times its lateness.
+  set view [open $shard_build/views/fcl_shard_SS.lib]
+  set text [read $view]
+  close $view
+  regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> internal_min
+  regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> internal_max
+  set internal [expr {($internal_min + $internal_max) / 2.0}]
+  sta::worst_slack_cmd max
+  set target [expr {[mean [clock_arrivals [block_clock_pins] slow clk]] + $internal}]
+
+  set taps {}
+  foreach net [clock_tree_nets $clock_net] {
+    set driver [driver_pin $net]
+    if {$driver eq "" || ![string match shard_clock* [get_full_name $driver]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set location [lmap dbu [[$iterm getInst] getLocation] {um $dbu}]
+      }
+    }
+    lappend taps [list $net [clock_arrival $driver slow max] {*}$location]
+  }
+
+  set feeds {}
+  foreach entry $region_roots {
+    lassign $entry region root_pin iterms
+    set pins [sta_pins $iterms]
+    sta::worst_slack_cmd max
+    set latency [expr {[mean [clock_arrivals $pins slow clk]] - [clock_arrival [sta_pins [list $root_pin]] slow max]}]
+    lassign [lmap dbu [[$root_pin getInst] getLocation] {um $dbu}] root_x root_y
+    set best {}
+    foreach tap $taps {
+      lassign $tap net arrival x y
+      set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
+      set late [expr {$arrival + $latency + 0.5 * $distance - $target}]
+      set score [expr {$late > 0 ? 3 * $late : -0.2 * $late}]
+      if {$best eq "" || $score < [lindex $best 0]} {
+        set best [list $score $net]
+      }
+    }
+    set tap_net [lindex $best 1]
+    $root_pin disconnect
+    $root_pin connect $tap_net
+    estimate_parasitics -placement
+
+    # A buffer beside the tap's driver takes the stub to the region's root,
+    # so that the shard tree sees one small input load there.
+    foreach iterm [$tap_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set feed_location [lmap dbu [[$iterm getInst] getLocation] {um $dbu}]
+      }
+    }
+    lassign $feed_location feed_x feed_y
+    set feed_pin [clock_feed $root_pin $feed_x $feed_y $root_x $root_y]
+    insert_buffer -buffer_cell $shard_clock_buffer -net [$tap_net getName] \
+      -load_pins [sta_pins [list $feed_pin]] -location $feed_location \
+      -buffer_name clock_region_feed -net_name clock_region_feed_net
+    estimate_parasitics -placement
+    set stages [delay_to_target $root_pin clk $pins $target]
+    lappend feeds [list $region [$tap_net getName] $stages $pins]
+  }
+
+  # AXI4-Lite tree
+  # It comes in on its own port and reaches its flops far earlier than the
+  # core tree, so it is delayed to the core flops' mean arrival.
+  sta::worst_slack_cmd max
+  set core_mean [mean [clock_arrivals [flop_clock_pins] slow clk]]
+  set axil_pins {}
+  foreach pin [flop_clock_pins] {
+    if {[clock_arrival $pin slow max axil_clk] ne ""} {
+      lappend axil_pins $pin
+    }
+  }
+  foreach iterm [[$block findNet $axil_clock_net] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set axil_root $iterm
+    }
+  }
+  set axil_stages [delay_to_target $axil_root axil_clk $axil_pins $core_mean]
+  detailed_placement
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+
+  set out [open $build/reports/6_shard_clock.rpt w]
+  puts $out [format "shard internal latency from the SS view: %.1f to %.1f ps, middle %.1f ps" \
+    $internal_min $internal_max $internal]
+  puts $out [format "target for the top's flops at SS: %.1f ps\n" $target]
+  puts $out [format "%-10s %6s %-28s %7s %10s %10s %10s" region flops tap delays "first (ps)" "mean (ps)" "last (ps)"]
+  foreach feed $feeds {
+    lassign $feed region tap_name stages pins
+    set late [clock_arrivals $pins slow clk]
+    puts $out [format "%-10s %6d %-28s %7d %10.1f %10.1f %10.1f" $region [llength $pins] $tap_name $stages \
+      [tcl::mathfunc::min {*}$late] [mean $late] [tcl::mathfunc::max {*}$late]]
+  }
+  set late [clock_arrivals $axil_pins slow axil_clk]
+  puts $out [format "%-10s %6d %-28s %7d %10.1f %10.1f %10.1f" axil [llength $axil_pins] $axil_clock_net \
+    $axil_stages [tcl::mathfunc::min {*}$late] [mean $late] [tcl::mathfunc::max {*}$late]]
+  puts $out [format "\n%-10s %12s %12s %14s" shard "pin SS (ps)" "pin FF (ps)" "flops SS (ps)"]
+  foreach pin [block_clock_pins] {
+    set arrival [clock_arrival $pin slow max]
+    puts $out [format "%-10s %12.1f %12.1f %14.1f" [get_full_name [$pin instance]] $arrival \
+      [clock_arrival $pin fast max] [expr {$arrival + $internal}]]
+  }
+  puts $out "\nThe shard flop figures add the middle of the view's internal latency to the pin."
   close $out
 }
 

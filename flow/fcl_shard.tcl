@@ -77,6 +77,11 @@ set tap_distance 25
 set place_density 0.60
 set place_timing_driven 1
 
+# The placer packed the pin channels to 40% and left the east column and the
+# west channel nearly empty, so it is made to spread cells out of crowded
+# routing tiles.
+set place_routability_driven 1
+
 # Clock tree
 # SLVT buffers on M5 and M6, and the estimate of the tree's wires uses the RC
 # of those layers rather than the platform's clock default.
@@ -98,7 +103,22 @@ set macro_row_buffer BUFx12f_ASAP7_75t_SL
 set hold_margin 10.0
 
 # Global routing
-set routing_adjustment 0.25
+# Over the SRAMs only M5 and M6 are open, and the first shard route
+# overflowed there and in the pin channels on vertical layers (M5 11,767,
+# M3 4,010). No cell pins sit on M5 and M6, so they are derated less than
+# the lower layers.
+set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.10 M6 0.10}
+
+# Detailed routing
+set route_iterations 64
+
+# Fill cells
+set fill_cells {}
+foreach flavour {R L SL} {
+  foreach fill {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {
+    lappend fill_cells ${fill}_ASAP7_75t_$flavour
+  }
+}
 
 # Power grid
 # Rails on M1 and M2 with M5 and M6 straps over the core. Each macro gets

@@ -77,19 +77,43 @@ set place_timing_driven 1
 # Clock tree
 # SLVT buffers on M6 and M7, where the trunk along the spine and the H-tree
 # to the shard pins run, with the estimate's wire RC taken from those
-# layers. The shards stay on the register tree, and the builder balances
-# them by the insertion delay in their timing views.
+# layers.
 set clock_rc_layers {M6 M7}
 set cts_root_buffer BUFx12f_ASAP7_75t_SL
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_cluster_size 40
 set cts_cluster_diameter 60
 
+# The shards get an H-tree of their own along the spine, repeated every
+# 90 um. Each such stage takes about 46 ps at SS. Stretches of 131 um took
+# 81 ps, since the buffer's drive into the wire dominates, so longer
+# segments are slower. The top's core flops get a tree for each region,
+# fed from it, and a region that needs a later clock, like the AXI4-Lite
+# tree, gets a chain of delay buffers ahead of its root.
+set shard_clock_buffer BUFx12f_ASAP7_75t_SL
+set shard_clock_segment 90.0
+set axil_clock_net axil_clk
+set region_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_delay_buffer BUFx4_ASAP7_75t_SL
+set clock_delay_limit 40
+set cts_other_nets {axil_clk tap_tck}
+
 # Timing repair
 set hold_margin 10.0
 
 # Global routing
-set routing_adjustment 0.25
+set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# Detailed routing
+set route_iterations 64
+
+# Fill cells
+set fill_cells {}
+foreach flavour {R L SL} {
+  foreach fill {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {
+    lappend fill_cells ${fill}_ASAP7_75t_$flavour
+  }
+}
 
 # Bumps
 # A 50 um grid with VDD and VSS alternating in both directions, VDD where

@@ -1,4 +1,4 @@
-# Global routing, antenna check and congestion map
+# Global routing, antenna check and congestion report
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/clock.tcl
@@ -11,10 +11,9 @@ set_wire_parasitics
 set_dont_use_cells
 
 # Global routing
-# Congestion is allowed so that an overflowing run still leaves its map and
-# markers behind. The overflow is judged from the report, and the stage
-# fails on it below.
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+# Congestion is allowed so that an overflowing run still leaves its
+# markers behind. The overflow is judged from the report below.
+set_routing_adjustments
 tee -file $build/reports/7_groute.rpt {
   global_route -congestion_iterations 50 -allow_congestion -verbose \
     -congestion_report_file $build/reports/7_congestion_markers.rpt
@@ -27,48 +26,36 @@ check_antennas -report_file $build/reports/7_antennas.rpt
 
 # Timing on global-route parasitics
 estimate_parasitics -global_routing
+report_corner_slacks $build/reports/7_slacks_before_repair.rpt
+
+# Repair on global-route parasitics
+# Detours that the router takes around crowded tiles are only seen here, so
+# setup and hold are repaired again. Each repair is legalized, and only the
+# nets that legalization moved are rerouted.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/7_congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/7_congestion_repair_timing.rpt
+check_placement -verbose -report_file_name $build/reports/7_placement.rpt
+
+estimate_parasitics -global_routing
 report_clock_tree $build/reports/7_clock.rpt
 report_corner_slacks $build/reports/7_slacks.rpt
 report_timing_summary $build/reports/7_groute_timing.rpt
-
-# Congestion map
-# The router's heat map is dumped per routing tile and folded into 10 um
-# squares, each showing its worst tile in percent of capacity, north row
-# first.
-set tiles $build/reports/7_congestion_tiles.csv
-gui::dump_heatmap Routing $tiles
-lassign [ord::get_core_area] core_x0 core_y0 core_x1 core_y1
-set square 10.0
-set columns [expr {int(ceil(($core_x1 - $core_x0) / $square))}]
-set rows [expr {int(ceil(($core_y1 - $core_y0) / $square))}]
-set worst [dict create]
-set in [open $tiles]
-gets $in
-while {[gets $in line] >= 0} {
-  lassign [split $line ,] x0 y0 x1 y1 value
-  set column [expr {min($columns - 1, max(0, int((($x0 + $x1) / 2 - $core_x0) / $square)))}]
-  set row [expr {min($rows - 1, max(0, int((($y0 + $y1) / 2 - $core_y0) / $square)))}]
-  if {![dict exists $worst $row,$column] || $value > [dict get $worst $row,$column]} {
-    dict set worst $row,$column $value
-  }
-}
-close $in
-set out [open $build/reports/7_congestion_map.rpt w]
-puts $out "worst routing usage in percent, 10 um squares, west to east, north row first"
-for {set row [expr {$rows - 1}]} {$row >= 0} {incr row -1} {
-  set line [format "%6.1f " [expr {$core_y0 + $row * $square}]]
-  for {set column 0} {$column < $columns} {incr column} {
-    if {[dict exists $worst $row,$column]} {
-      append line [format %4.0f [dict get $worst $row,$column]]
-    } else {
-      append line "   ."
-    }
-  }
-  puts $out $line
-}
-close $out
+report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap fanout} \
+  > $build/reports/7_hold_paths.rpt
+tee -file $build/reports/7_area.rpt -quiet { report_design_area }
+report_cell_usage -file $build/reports/7_cell_usage.rpt
 
 # Overflow
+# An overflowing route is kept for inspection under a name of its own, and
+# the stage fails without writing its checkpoint.
 set overflow ""
 set in [open $build/reports/7_groute.rpt]
 while {[gets $in line] >= 0} {
@@ -81,6 +68,7 @@ if {$overflow eq ""} {
   utl::error FLW 131 "no congestion summary in $build/reports/7_groute.rpt"
 }
 if {$overflow > 0} {
+  write_db $build/7_groute_overflow.odb
   utl::error FLW 130 "global routing overflows by $overflow, see $build/reports/7_groute.rpt"
 }
 

@@ -16,6 +16,10 @@ if {$step eq "global"} {
 
   # Global placement
   set options [expr {$place_timing_driven ? "-timing_driven" : ""}]
+  if {[info exists place_routability_driven] && $place_routability_driven} {
+    set_routing_adjustments
+    lappend options -routability_driven
+  }
   global_placement -density $place_density -pad_left 1 -pad_right 1 {*}$options
   estimate_parasitics -placement
   report_timing_summary $build/reports/4_gplace_timing.rpt
@@ -41,7 +45,7 @@ if {$step eq "global"} {
   write_stage 5_place
 
   # Congestion estimate
-  set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+  set_routing_adjustments
   tee -file $build/reports/5_congestion.rpt {
     global_route -allow_congestion -skip_large_fanout_nets 1000 -verbose \
       -congestion_report_file $build/reports/5_congestion_markers.rpt

@@ -6,7 +6,7 @@ THREADS ?= 4
 SDC_FILES ?= $(sort $(wildcard constraints/$(LEVEL)*.sdc))
 SHARD_BUILD ?= $(dir $(BUILD))fcl_shard
 SHARD_SDC_FILES := $(sort $(wildcard constraints/fcl_shard*.sdc))
-SHARD_ABSTRACT_SOURCE ?= $(SHARD_BUILD)/6_cts.odb
+SHARD_ABSTRACT_SOURCE ?= $(SHARD_BUILD)/9_final.odb
 OPENROAD ?= openroad
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
@@ -19,7 +19,7 @@ PNR_COMMON := flow/common.tcl flow/$(LEVEL).tcl $(if $(filter fcl_top,$(LEVEL)),
 SHARD_VIEWS := $(addprefix $(SHARD_BUILD)/views/fcl_shard,.lef _SS.lib _TT.lib _FF.lib)
 LEVEL_VIEWS := $(if $(filter fcl_top,$(LEVEL)),$(SHARD_VIEWS))
 
-.PHONY: floorplan pdn gplace place cts groute abstract check-floorplan
+.PHONY: floorplan pdn gplace place cts groute route final abstract check-floorplan
 
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
@@ -27,6 +27,8 @@ gplace: $(BUILD)/4_gplace.odb
 place: $(BUILD)/5_place.odb
 cts: $(BUILD)/6_cts.odb
 groute: $(BUILD)/7_groute.odb
+route: $(BUILD)/8_route.odb
+final: $(BUILD)/9_final.odb
 abstract: $(SHARD_VIEWS)
 
 # Floorplan
@@ -59,7 +61,7 @@ $(BUILD)/5_place.odb: $(STAMP_DIR)/5_place.sha256
 	PLACE_STEP=detail $(OPENROAD_RUN) -log $(BUILD)/logs/5_place.log flow/place.tcl
 
 # Clock tree and repair at both corners
-$(STAMP_DIR)/6_cts.sha256: $(BUILD)/5_place.odb $(SDC_FILES) flow/cts.tcl flow/clock.tcl $(PNR_COMMON) FORCE
+$(STAMP_DIR)/6_cts.sha256: $(BUILD)/5_scan.odb $(SDC_FILES) flow/cts.tcl flow/clock.tcl $(PNR_COMMON) FORCE
 	$(write_stamp)
 
 $(BUILD)/6_cts.odb: $(STAMP_DIR)/6_cts.sha256
@@ -72,6 +74,22 @@ $(STAMP_DIR)/7_groute.sha256: $(BUILD)/6_cts.odb $(SDC_FILES) flow/groute.tcl fl
 $(BUILD)/7_groute.odb: $(STAMP_DIR)/7_groute.sha256
 	$(OPENROAD_RUN) -log $(BUILD)/logs/7_groute.log flow/groute.tcl
 
+# Detailed routing
+$(STAMP_DIR)/8_route.sha256: $(BUILD)/7_groute.odb $(SDC_FILES) flow/route.tcl flow/clock.tcl $(PNR_COMMON) FORCE
+	$(write_stamp)
+
+$(BUILD)/8_route.odb: $(STAMP_DIR)/8_route.sha256
+	$(OPENROAD_RUN) -log $(BUILD)/logs/8_route.log flow/route.tcl
+
+# Final database, DEF, netlist and extracted parasitics
+$(STAMP_DIR)/9_final.sha256: $(BUILD)/8_route.odb $(SDC_FILES) flow/final.tcl flow/clock.tcl $(PNR_COMMON) FORCE
+	$(write_stamp)
+
+$(BUILD)/9_final.odb: $(STAMP_DIR)/9_final.sha256
+	$(OPENROAD_RUN) -log $(BUILD)/logs/9_final.log flow/final.tcl
+
+$(BUILD)/9_final.def $(BUILD)/9_final.v $(BUILD)/9_final.spef: $(BUILD)/9_final.odb ;
+
 # Shard views for the top, one corner a session
 # From the top, the shard's own make is asked every time and rebuilds only
 # what changed in content, so a stale shard never reaches the views.
@@ -82,6 +100,9 @@ endif
 
 SHARD_STAMP_DIR := $(SHARD_BUILD)/stamps
 VIEW_INPUTS := $(SHARD_ABSTRACT_SOURCE) $(SHARD_SDC_FILES) flow/abstract.tcl flow/common.tcl flow/fcl_shard.tcl
+
+# Pattern stamps would count as intermediate files and be deleted
+.PRECIOUS: $(SHARD_STAMP_DIR)/view_%.sha256 $(STAMP_DIR)/view_%.sha256
 
 $(SHARD_STAMP_DIR)/view_%.sha256: $(VIEW_INPUTS) FORCE
 	$(write_stamp)
@@ -95,6 +116,25 @@ $(SHARD_BUILD)/views/fcl_shard_%.lib: $(SHARD_STAMP_DIR)/view_%.sha256
 	mkdir -p $(SHARD_BUILD)/views
 	LEVEL=fcl_shard BUILD=$(SHARD_BUILD) SDC_FILES="$(SHARD_SDC_FILES)" ABSTRACT_SOURCE=$(SHARD_ABSTRACT_SOURCE) \
 	  VIEW=$* $(OPENROAD_RUN) -log $(SHARD_BUILD)/logs/abstract_$*.log flow/abstract.tcl
+
+# The top's own views, for the hand-off
+ifeq ($(LEVEL),fcl_top)
+TOP_VIEW_INPUTS := $(BUILD)/9_final.odb $(SDC_FILES) $(SHARD_VIEWS) flow/abstract.tcl $(PNR_COMMON)
+
+.PHONY: views
+views: $(addprefix $(BUILD)/views/fcl_top,.lef _SS.lib _TT.lib _FF.lib)
+
+$(STAMP_DIR)/view_%.sha256: $(TOP_VIEW_INPUTS) FORCE
+	$(write_stamp)
+
+$(BUILD)/views/fcl_top.lef: $(STAMP_DIR)/view_lef.sha256
+	mkdir -p $(BUILD)/views
+	ABSTRACT_SOURCE=$(BUILD)/9_final.odb VIEW=lef $(OPENROAD_RUN) -log $(BUILD)/logs/abstract_lef.log flow/abstract.tcl
+
+$(BUILD)/views/fcl_top_%.lib: $(STAMP_DIR)/view_%.sha256
+	mkdir -p $(BUILD)/views
+	ABSTRACT_SOURCE=$(BUILD)/9_final.odb VIEW=$* $(OPENROAD_RUN) -log $(BUILD)/logs/abstract_$*.log flow/abstract.tcl
+endif
 
 # Floorplan and scan targets
 # The check reads the most advanced placed stage. The bad case overlays a

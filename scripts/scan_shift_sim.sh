@@ -64,14 +64,14 @@ yosys -q -l "$WORK/cells.log" -p "$reads write_verilog -noattr $WORK/cells.v" >/
   || fail "cell models failed, see $WORK/cells.log"
 
 # Physical cells
-# Tap cells have no pins and no function, so they get an empty module. Any
-# other cell without a model is an error.
+# Tap, filler and decap cells have no pins and no function, so they get an
+# empty module. Any other cell without a model is an error.
 grep -ho '^module [A-Za-z0-9_]*' "$WORK/cells.v" tb/fakeram_256x128.sv "${netlists[@]}" | awk '{print $2}' \
   | sort -u >"$WORK/defined.txt"
 grep -hoE '^ [A-Za-z][A-Za-z0-9_]* +[^ ]+ +\(' "${netlists[@]}" | awk '{print $1}' | sort -u >"$WORK/used.txt"
 : >"$WORK/stubs.v"
 for cell in $(comm -23 "$WORK/used.txt" "$WORK/defined.txt"); do
-  if [[ $cell == TAPCELL_* ]] && ! grep -hE "^ $cell +[^ ]+ +\([^)]" "${netlists[@]}" >/dev/null; then
+  if [[ $cell == TAPCELL_* || $cell == FILLER* || $cell == DECAP* ]] && ! grep -hE "^ $cell +[^ ]+ +\([^)]" "${netlists[@]}" >/dev/null; then
     printf 'module %s ();\nendmodule\n' "$cell" >>"$WORK/stubs.v"
   else
     fail "no simulation model for $cell"

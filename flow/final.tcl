@@ -1,0 +1,54 @@
+# Fill cells, final database, DEF, extraction and timing on extracted parasitics
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/clock.tcl
+
+read_db $build/8_route.odb
+
+# Net names
+# A net named exactly like an instance makes the parasitics reader take the
+# net's internal nodes for pins of that instance, so such a net is renamed.
+# Clock trees built before the tree stage named its nets apart had them.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+utl::info FLW 150 "$renamed nets renamed apart from instances"
+
+# Fill cells
+# Each threshold flavour has its own implant, so a gap is filled with the
+# flavour of the row's neighbours. Decaps go first so that the gaps hold as
+# much capacitance as they can, and the half-site fillers close the rest.
+filler_placement $fill_cells
+check_placement -verbose -report_file_name $build/reports/9_placement.rpt
+global_connect
+check_supplies $build/reports/9_supplies.rpt
+write_stage 9_final
+write_def $build/9_final.def
+write_verilog $build/9_final.v
+
+# Extraction
+# The kit's extraction rules have one corner, so the same SPEF serves the
+# slow and the fast libraries.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/9_final.spef
+
+# Timing on extracted parasitics
+read_timing_views {slow fast}
+set ::clock_tree_built 1
+read_constraints
+read_spef -corner slow $build/9_final.spef
+read_spef -corner fast $build/9_final.spef
+report_clock_tree $build/reports/9_clock.rpt
+report_corner_slacks $build/reports/9_slacks.rpt
+report_timing_summary $build/reports/9_final_timing.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap fanout} \
+  > $build/reports/9_hold_paths.rpt
+tee -file $build/reports/9_area.rpt -quiet { report_design_area }
+report_cell_usage -file $build/reports/9_cell_usage.rpt
