@@ -55,3 +55,28 @@ check-targets-bad:
 	  $(OPENROAD_RUN) -log $(BUILD)/logs/check_targets_bad.log scripts/check_targets.tcl; then \
 	  echo "the target check passed a signal wire on M8"; exit 1; fi
 	grep '^FAIL routing_layers .* up to M8' $(BUILD)/logs/check_targets_bad.log
+
+# Gate-level reset and MBIST simulations of the final netlists
+GLS_BUILD ?= build/gls
+.PHONY: reset-sim reset-sim-bad mbist-sim mbist-sim-bad
+
+reset-sim:
+	RESET_SIM_WORK=$(GLS_BUILD)/reset_sim bash scripts/reset_sim.sh
+
+mbist-sim:
+	MBIST_SIM_WORK=$(GLS_BUILD)/mbist_sim bash scripts/mbist_sim.sh
+
+reset-sim-bad:
+	mkdir -p $(GLS_BUILD)
+	! RESET_SIM_BREAK=untied_flop RESET_SIM_WORK=$(GLS_BUILD)/reset_sim_bad bash scripts/reset_sim.sh >$(GLS_BUILD)/reset_sim_bad.log 2>&1
+	grep -q '^fcl_shard: lcp_valid unknown' $(GLS_BUILD)/reset_sim_bad.log
+	grep -q '^fcl_top: [a-z_0-9]* unknown in' $(GLS_BUILD)/reset_sim_bad.log
+	tail -n 1 $(GLS_BUILD)/reset_sim_bad.log
+
+mbist-sim-bad:
+	mkdir -p $(GLS_BUILD)
+	! MBIST_SIM_STUCK=u_shard3.u_sram7:77 MBIST_SIM_WORK=$(GLS_BUILD)/mbist_sim_bad bash scripts/mbist_sim.sh >$(GLS_BUILD)/mbist_sim_bad.log 2>&1
+	grep -q '^bit 77 stuck at 1 in .*u_shard3.u_sram7.u_macro' $(GLS_BUILD)/mbist_sim_bad.log
+	test "$$(grep -c '^error: ' $(GLS_BUILD)/mbist_sim_bad.log)" -eq 1
+	grep -q '^error: fail flag of shard 3 macro 7 is 1' $(GLS_BUILD)/mbist_sim_bad.log
+	tail -n 1 $(GLS_BUILD)/mbist_sim_bad.log

@@ -270,7 +270,7 @@ proc clock_buffer {pins x y name} {
 # Repeaters on a feed to a region's root, on an L from the tap: along the
 # spine first and then up or down the region's column, so that none stands
 # over a shard. Returns the first repeater's input, or the root pin.
-proc clock_feed {pin from_x from_y to_x to_y} {
+proc clock_feed {pin from_x from_y to_x to_y {name clock_feed_repeater}} {
   set run [expr {abs($to_x - $from_x)}]
   set rise [expr {abs($to_y - $from_y)}]
   set length [expr {$run + $rise}]
@@ -284,7 +284,7 @@ proc clock_feed {pin from_x from_y to_x to_y} {
       set x [expr {$to_x + ($from_x - $to_x) * ($back - $rise) / max($run, 1e-6)}]
       set y $from_y
     }
-    set pin [clock_buffer [list $pin] $x $y clock_feed_repeater]
+    set pin [clock_buffer [list $pin] $x $y $name]
   }
   return $pin
 }
@@ -361,10 +361,21 @@ if {[info exists shard_clock_segment]} {
     }
     set nodes $next
   }
+  # A port on the north edge stands over the channel between the middle
+  # columns, and its trunk runs down that channel to the root. A port on
+  # the west edge has its trunk along the spine.
   lassign [lindex $nodes 0] pin x
-  set port_x [um [[[lindex [[$block findBTerm clk] getBPins] 0] getBBox] xMax]]
-  set pin [clock_stretch $pin [expr {$port_x + 2.0}] $x $spine_centre]
-  set trunk_pin [clock_buffer [list $pin] [expr {$port_x + 2.0}] $spine_centre shard_clock_trunk]
+  set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  if {[um [$port_box yMax]] >= [lindex [ord::get_die_area] 3] - 0.001} {
+    set trunk_x [um [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+    set trunk_y [expr {[lindex [ord::get_core_area] 3] - 1.0}]
+    set pin [clock_feed $pin $trunk_x $trunk_y $x $spine_centre shard_clock_repeater]
+  } else {
+    set trunk_x [expr {[um [$port_box xMax]] + 2.0}]
+    set trunk_y $spine_centre
+    set pin [clock_stretch $pin $trunk_x $x $spine_centre]
+  }
+  set trunk_pin [clock_buffer [list $pin] $trunk_x $trunk_y shard_clock_trunk]
 
   # Other loads of the port, such as the scan leg of the AXI4-Lite clock
   # mux, get a buffer beside the port so that their wire does not load the
@@ -377,7 +388,7 @@ if {[info exists shard_clock_segment]} {
   }
   if {[llength $others] > 0} {
     insert_buffer -buffer_cell $clock_delay_buffer -net [$clock_net getName] -load_pins [sta_pins $others] \
-      -location [list [expr {$port_x + 3.0}] [expr {$spine_centre + 1.0}]] \
+      -location [list [expr {$trunk_x + 1.0}] [expr {$trunk_y - 1.0}]] \
       -buffer_name clock_port_side -net_name clock_port_side_net
   }
   estimate_parasitics -placement

@@ -88,8 +88,10 @@ set place_routability_driven 1
 set clock_rc_layers {M5 M6}
 set cts_root_buffer BUFx12f_ASAP7_75t_SL
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set cts_cluster_size 40
-set cts_cluster_diameter 60
+# Leaf clusters of 40 flops over 60 um gave 12 clock pins a slew of 64 ps at
+# TT, over the 60 ps limit (run s7).
+set cts_cluster_size 30
+set cts_cluster_diameter 45
 
 # The SRAMs are taken off the register tree and given a branch of their own,
 # tapped from it so that they are clocked 50 ps before the registers that
@@ -108,6 +110,11 @@ set hold_margin 10.0
 # M3 4,010). No cell pins sit on M5 and M6, so they are derated less than
 # the lower layers.
 set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.10 M6 0.10}
+
+# Margins of the repair at global route, in percent of the slew limit and
+# in ps of setup
+set slew_margin 20
+set setup_margin 25
 
 # Detailed routing
 set route_iterations 64

@@ -52,16 +52,36 @@ for {set n 0} {$n < 8} {incr n} {
   }
 }
 
+# Channels between shards
+# Over a shard only M7 is open to the top, and it runs north and south, so
+# no net can cross a row of shards from east to west. Repair buffers in the
+# channels strung long nets across the north row, and global routing
+# overflowed on them (run t6), so the channels are kept free of cells. The
+# middle north channel takes the clock trunk and is only a soft blockage.
+set placement_blockages {}
+for {set column 1} {$column < 4} {incr column} {
+  set x0 [expr {$margin + $west_column + $column * ($shard_width + $shard_channel) - $shard_channel}]
+  set x1 [expr {$x0 + $shard_channel}]
+  lappend placement_blockages [list $x0 $margin $x1 [expr {$margin + $shard_height}] hard]
+  lappend placement_blockages [list $x0 $spine_top $x1 [lindex $core_area 3] \
+    [expr {$column == 2 ? "soft" : "hard"}]]
+}
+
 # Pins
 # Groups run from south to north along the west and east edges. Ingress 0
 # takes the north half of the west edge and ingress 1 the south half, with
-# clk and rst_n at the spine, and the results and reports leave on the east
-# edge within the spine.
+# rst_n at the spine, and the results and reports leave on the east edge
+# within the spine. From the west edge the clock tree reached the shard
+# pins at 434 ps against their 330 ps budget, so clk stands on the north
+# edge over the channel between the middle columns of shards, which takes
+# about 120 um off the trunk.
 set west_south [list [expr {$margin + 2}] [expr {$spine_centre - 3}]]
 set west_north [list [expr {$spine_centre + 3}] [expr {[lindex $core_area 3] - 2}]]
+set clock_port_x [expr {$margin + $west_column + 2 * $shard_width + 1.5 * $shard_channel}]
 set pin_plan [list \
   [list west $west_south {M4 M6} {{test_mode test_se test_si test_so} {ing1_} {lrn_}}] \
-  [list west [list [expr {$spine_centre - 1}] [expr {$spine_centre + 1}]] M4 {{clk rst_n}}] \
+  [list west [list [expr {$spine_centre - 1}] [expr {$spine_centre + 1}]] M4 {{rst_n}}] \
+  [list north [list [expr {$clock_port_x - 0.25}] [expr {$clock_port_x + 0.25}]] M5 {{clk}}] \
   [list west $west_north {M4 M6} {{ing0_} {s_axil_} {tap_}}] \
   [list east [list [expr {$spine_bottom + 1}] [expr {$spine_top - 1}]] {M4 M6} {{res1_} {rpt_} {res0_}}] \
 ]
@@ -103,6 +123,11 @@ set hold_margin 10.0
 
 # Global routing
 set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# Margins of the repair at global route, in percent of the slew limit and
+# in ps of setup
+set slew_margin 20
+set setup_margin 25
 
 # Detailed routing
 set route_iterations 64

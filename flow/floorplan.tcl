@@ -35,6 +35,19 @@ check_macros $build/reports/2_macros.rpt
 # Pins
 place_planned_pins $build/reports/2_pins.rpt
 
+# Placement blockages
+# Each entry is {x0 y0 x1 y1 hard|soft} in um.
+if {[info exists placement_blockages]} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach box $placement_blockages {
+    lassign $box x0 y0 x1 y1 kind
+    set blockage [odb::dbBlockage_create [ord::get_db_block] {*}[lmap v [list $x0 $y0 $x1 $y1] {expr {round($v * $dbu)}}]]
+    if {$kind eq "soft"} {
+      $blockage setSoft
+    }
+  }
+}
+
 # Taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -31,13 +31,15 @@ report_corner_slacks $build/reports/7_slacks_before_repair.rpt
 # Repair on global-route parasitics
 # Detours that the router takes around crowded tiles are only seen here, so
 # setup and hold are repaired again. Each repair is legalized, and only the
-# nets that legalization moved are rerouted.
-repair_design
+# nets that legalization moved are rerouted. The first routed shard (run s7)
+# lost 35 ps of setup from here to extraction and had slews up to 422 ps
+# against the Liberty limit of 320 ps, so both are repaired with a margin.
+repair_design -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/7_congestion_repair_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement

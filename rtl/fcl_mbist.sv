@@ -161,8 +161,17 @@ module fcl_mbist
     end
   end
 
+  // Checks wait for a first reset, since every register may start at any value
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (idle_q == (mode == IDLE));
     end
   end

@@ -247,9 +247,18 @@ module fcl_merge
   assign count_hit = join_hit_q;
   assign count_exception = join_exception_q;
 
+  // Checks wait for a first reset, since every register may start at any value
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Invariants of the context order
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!return0 || (head0_valid && head0_status == 3'd0));
       assert (!return1 || (head1_valid && head1_status == 3'd0));
       assert (rsp_valid == return_select);

@@ -278,9 +278,18 @@ module fcl_report
   assign rpt_tag = offered_q.tag;
   assign rpt_status = offered_q.status;
 
+  // Checks wait for a first reset, since every register may start at any value
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // One completion at most is offered at a time, and only to a valid channel
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert ((lcp_ready_q & (lcp_ready_q - 1'b1)) == '0);
       assert ((lcp_ready_q & ~lcp_valid) == '0);
       assert (learn_count_q <= COUNT_W'(DEPTH));

@@ -56,9 +56,18 @@ module fcl_sram_256x128 (
     .rd_out  (read_data)
   );
 
+  // Checks wait for a first reset, since every register may start at any value
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Port sharing checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!bist_active || engine_wd == '0);
       assert (bist_active || !bist_data);
     end

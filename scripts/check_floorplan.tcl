@@ -258,9 +258,10 @@ if {$level eq "fcl_top"} {
 
 # Pin sides
 # The shard has every signal pin on the south edge. The top has its inputs
-# and test access on the west edge, clk and rst_n at the spine, ingress 0
-# on the north half and ingress 1 on the south half, and results and
-# reports on the east edge.
+# and test access on the west edge, rst_n at the spine, ingress 0 on the
+# north half and ingress 1 on the south half, clk on the north edge over
+# the channel between the middle columns of shards, and results and reports
+# on the east edge.
 proc pin_edge {bpin} {
   lassign [ord::get_die_area] x0 y0 x1 y1
   lassign [bbox_um $bpin] px0 py0 px1 py1
@@ -277,6 +278,9 @@ proc wanted_edge {name} {
   }
   if {[regexp {^(res0_|res1_|rpt_)} $name]} {
     return east
+  }
+  if {$name eq "clk"} {
+    return north
   }
   return west
 }
@@ -308,8 +312,14 @@ foreach bterm [$block getBTerms] {
     if {[string match ing1_* $name] && $y > $spine_y} {
       lappend pin_errors "$name on the north half"
     }
-    if {$name in {clk rst_n} && abs($y - $spine_y) > 22.0} {
+    if {$name eq "rst_n" && abs($y - $spine_y) > 22.0} {
       lappend pin_errors [format "%s %.1f um from the spine centre" $name [expr {$y - $spine_y}]]
+    }
+    if {$name eq "clk"} {
+      set x [expr {($px0 + $px1) / 2}]
+      if {abs($x - $clock_port_x) > 5.0} {
+        lappend pin_errors [format "clk %.1f um from the middle channel" [expr {$x - $clock_port_x}]]
+      }
     }
   }
 }

@@ -50,6 +50,8 @@ step top_scan_shift env LEVEL=fcl_top BUILD=build/fcl_top SCAN_DB=build/fcl_top/
   SHARD_SCAN_DB=build/fcl_shard/9_final.odb scripts/scan_shift_sim.sh
 step shard_targets make LEVEL=fcl_shard check-targets
 step top_targets make LEVEL=fcl_top check-targets
+step reset_sim make reset-sim
+step mbist_sim make mbist-sim
 step flat_timing make flat-sta
 step clock_tree make clock-check
 

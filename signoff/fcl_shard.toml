@@ -57,3 +57,10 @@ hold = { test_se = 0, test_mode = 0 }
 ports = ["test_si*", "test_so*"]
 stage = "layout"
 reason = "scan chains are stitched into the placed netlist; the RTL ties test_so low"
+
+# The shard's reset comes from the top's synchronizer, whose bypass takes
+# test_mode, so no shard logic reads it
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the shard takes test_mode with the rest of the test port, but its reset comes from the top's synchronizer, which holds the bypass"

@@ -859,7 +859,9 @@ module fcl_tb;
       core_reset_end = int'(cycle);
     end
 
-    if (core_registers_reset) begin
+    // The synchronizer starts at any value, so its first low output, and
+    // with it the first reset of the registers, is only sure from cycle 3
+    if (core_registers_reset && cycle >= 3) begin
       armed = 1'b1;
     end
     if (core_in_reset && cycle >= 2) begin
@@ -873,7 +875,7 @@ module fcl_tb;
                        int'(cycle) - core_reset_end));
       end
     end
-    if (core_registers_reset && (res0_valid || res1_valid || rpt_valid)) begin
+    if (core_registers_reset && cycle >= 3 && (res0_valid || res1_valid || rpt_valid)) begin
       fail("result or report valid with the core logic in reset");
     end
     if (armed && test_so != '0) begin

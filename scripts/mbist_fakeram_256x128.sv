@@ -1,0 +1,63 @@
+// Model of fakeram_256x128 with one stored bit that can be stuck at 1
+// +stuck_macro=PATH names the instance (for example u_shard3.u_sram7) and
+// +stuck_bit=N the data bit, which is stuck in every word of that instance.
+module fakeram_256x128
+(
+   rd_out,
+   addr_in,
+   we_in,
+   wd_in,
+   clk,
+   ce_in
+);
+   parameter BITS = 128;
+   parameter WORD_DEPTH = 256;
+   parameter ADDR_WIDTH = 8;
+   parameter corrupt_mem_on_X_p = 1;
+
+   output reg [BITS-1:0]    rd_out;
+   input  [ADDR_WIDTH-1:0]  addr_in;
+   input                    we_in;
+   input  [BITS-1:0]        wd_in;
+   input                    clk;
+   input                    ce_in;
+
+   reg    [BITS-1:0]        mem [0:WORD_DEPTH-1];
+   reg    [BITS-1:0]        stuck = {BITS{1'b0}};
+
+   integer j;
+   string  path;
+   string  target;
+   integer bit_index;
+
+   // Stuck bit for the named instance
+   // The path is read here and not in a block with declarations, which
+   // would add the block's name to it.
+   initial begin
+      path = $sformatf("%m");
+      if ($value$plusargs("stuck_macro=%s", target) && $value$plusargs("stuck_bit=%d", bit_index)) begin
+         target = {target, ".u_macro"};
+         if (path.len() >= target.len() && path.substr(path.len() - target.len(), path.len() - 1) == target) begin
+            stuck[bit_index] = 1'b1;
+            $display("bit %0d stuck at 1 in %s", bit_index, path);
+         end
+      end
+   end
+
+   always @(posedge clk) begin
+      if (ce_in) begin
+         // An unknown write enable or address makes every word unknown
+         if (corrupt_mem_on_X_p && ((^we_in === 1'bx) || (^addr_in === 1'bx))) begin
+            for (j = 0; j < WORD_DEPTH; j = j + 1) begin
+               mem[j] <= {BITS{1'bx}};
+            end
+         end else if (we_in) begin
+            mem[addr_in] <= wd_in | stuck;
+         end
+         rd_out <= mem[addr_in];
+      end else begin
+         rd_out <= {BITS{1'bx}};
+      end
+   end
+
+endmodule
