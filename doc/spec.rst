@@ -369,3 +369,12 @@ Carlo of one shard (``model/victim_rules.py``: uniform random ``h0`` and
 
 The block's figure, over all eight shards with the real hash, comes from the
 reference model's fill test.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``0bd70d5``. Its last change made the RTL
+assertions wait for a first reset, after the gate-level simulations of the
+first whole sign-off run failed them from random starts. From the freeze on,
+an RTL change needs a reason from a report, a review or a failing test, and
+its commit names that reason.

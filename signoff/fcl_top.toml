@@ -2,6 +2,10 @@ include = "signoff/fcl_top.limits.toml"
 design = "designs/fcl_top.json"
 patience = 8
 
+# s_axil_aclk is clk divided by two in the SoC, and the SDC times the two
+# together over the nearest edges
+related_clocks = [["axil_clk", "clk"]]
+
 [files]
 synth = "build/fcl_top/1_synth.v"
 odb = "build/fcl_top/9_final.odb"
@@ -51,3 +55,41 @@ hold = { test_se = 0, test_mode = 0 }
 ports = ["test_si*", "test_so*"]
 stage = "layout"
 reason = "the top's four chains are stitched into the placed netlist; the RTL ties their outputs low"
+
+# Crossings between the TAP and the core, and the raw resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_shard*.mbist_done", "u_tap.start_q_reg"]
+reason = "the MBIST done flags enter tck and the start bit enters clk through two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_shard*.mbist_fail"]
+to = ["u_tap.dr_shift[*]_reg"]
+gated_by = ["u_tap.u_done_sync*"]
+reason = "the fail flags are held once done is set, and the TAP captures them only after it has seen the synchronized done flags"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1_q_reg"]
+modes = ["func", "mbist"]
+reason = "the raw core reset reaches only the first stage of its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["s_axil_aresetn"]
+to = ["u_axil_reset_sync.stage1_q_reg"]
+modes = ["func", "mbist"]
+reason = "the raw AXI4-Lite reset reaches only the first stage of its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "s_axil_aresetn"]
+modes = ["scan_capture"]
+reason = "in the scan modes the tester drives both resets through the synchronizer bypass"
+
+[[crossing]]
+scheme = "other"
+from = ["tap_trst_n"]
+reason = "the TAP reset clears the TAP registers asynchronously, as IEEE 1149.1 has it, and the TAP leaves reset only on later tck edges"
