@@ -50,8 +50,8 @@ fill:
 	bash model/run_fill.sh
 
 # Layout picture of the top with the shard drawn into each copy
-PICTURE_TOP ?= $(lastword $(wildcard build/fcl_top/4_gplace.odb build/fcl_top/5_place.odb build/fcl_top/6_cts.odb))
-PICTURE_SHARD ?= $(lastword $(wildcard build/fcl_shard/4_gplace.odb build/fcl_shard/5_place.odb build/fcl_shard/6_cts.odb))
+PICTURE_TOP ?= $(lastword $(wildcard $(addprefix build/fcl_top/,4_gplace.odb 5_place.odb 6_cts.odb 9_final.odb)))
+PICTURE_SHARD ?= $(lastword $(wildcard $(addprefix build/fcl_shard/,4_gplace.odb 5_place.odb 6_cts.odb 9_final.odb)))
 
 picture:
 	mkdir -p build/picture

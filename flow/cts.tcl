@@ -128,7 +128,7 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -dont_use_dummy_load {*}$cts_nets
 estimate_parasitics -placement
-detailed_placement
+detailed_placement {*}$placement_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -227,7 +227,7 @@ if {[info exists macro_clock_lead]} {
     lappend branches [list $row_buffer $tap_net $iterms $driver_clocks]
     incr row_index
   }
-  detailed_placement
+  detailed_placement {*}$placement_options
   estimate_parasitics -placement
   sta::worst_slack_cmd max
 
@@ -480,7 +480,7 @@ if {[info exists shard_clock_segment]} {
     }
   }
   set axil_stages [delay_to_target $axil_root axil_clk $axil_pins $core_mean]
-  detailed_placement
+  detailed_placement {*}$placement_options
   estimate_parasitics -placement
   sta::worst_slack_cmd max
 
@@ -521,7 +521,7 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 
 # Detailed placement
-detailed_placement
+detailed_placement {*}$placement_options
 optimize_mirroring
 check_placement -verbose -report_file_name $build/reports/6_placement.rpt
 check_supplies $build/reports/6_supplies.rpt

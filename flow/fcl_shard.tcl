@@ -75,6 +75,7 @@ set tap_distance 25
 
 # Placement
 set place_density 0.60
+set placement_options {}
 set place_timing_driven 1
 
 # The placer packed the pin channels to 40% and left the east column and the

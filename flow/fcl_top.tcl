@@ -91,7 +91,11 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # Placement
+# Repair buffers on nets that cross a row of shards land over the shards or
+# in the blocked channels, up to about 120 um from a free row, beyond the
+# legalizer's default reach of 27 um (run t8).
 set place_density 0.60
+set placement_options {-max_displacement {150 150}}
 set place_timing_driven 1
 
 # Clock tree

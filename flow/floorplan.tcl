@@ -52,6 +52,29 @@ if {[info exists placement_blockages]} {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Taps in hard blockages
+# The rows under a hard blockage take no cells, so their taps and end caps
+# would only fail the placement check.
+set removed 0
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage isSoft]} {
+    continue
+  }
+  set box [$blockage getBBox]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+      continue
+    }
+    set cell [$inst getBBox]
+    if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] &&
+        [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+}
+utl::info FLW 115 "$removed taps and end caps removed from hard blockages"
+
 # Tie cells, one beside each load
 set ties {}
 foreach cell [get_cells -quiet -filter "ref_name =~ TIE*"] {

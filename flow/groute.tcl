@@ -14,10 +14,11 @@ set_dont_use_cells
 # Congestion is allowed so that an overflowing run still leaves its
 # markers behind. The overflow is judged from the report below.
 set_routing_adjustments
-tee -file $build/reports/7_groute.rpt {
-  global_route -congestion_iterations 50 -allow_congestion -verbose \
-    -congestion_report_file $build/reports/7_congestion_markers.rpt
-}
+# The command goes to tee as a list, because the router keeps the report
+# path for its later incremental runs, and a braced body would leave it
+# unsubstituted.
+tee -file $build/reports/7_groute.rpt [list global_route -congestion_iterations 50 -allow_congestion \
+  -verbose -congestion_report_file $build/reports/7_congestion_markers.rpt]
 
 # Antennas
 # The ASAP7 technology LEF has no antenna rules and the kit has no diode
@@ -36,13 +37,13 @@ report_corner_slacks $build/reports/7_slacks_before_repair.rpt
 # against the Liberty limit of 320 ps, so both are repaired with a margin.
 repair_design -slew_margin $slew_margin
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$placement_options
 global_route -end_incremental -congestion_report_file $build/reports/7_congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$placement_options
 global_route -end_incremental -congestion_report_file $build/reports/7_congestion_repair_timing.rpt
 check_placement -verbose -report_file_name $build/reports/7_placement.rpt
 

@@ -32,7 +32,7 @@ if {$step eq "global"} {
   report_floating_nets -verbose
 
   # Detailed placement
-  detailed_placement
+  detailed_placement {*}$placement_options
   optimize_mirroring
   check_placement -verbose -report_file_name $build/reports/5_placement.rpt
   check_supplies $build/reports/5_supplies.rpt
@@ -46,8 +46,6 @@ if {$step eq "global"} {
 
   # Congestion estimate
   set_routing_adjustments
-  tee -file $build/reports/5_congestion.rpt {
-    global_route -allow_congestion -skip_large_fanout_nets 1000 -verbose \
-      -congestion_report_file $build/reports/5_congestion_markers.rpt
-  }
+  tee -file $build/reports/5_congestion.rpt [list global_route -allow_congestion -skip_large_fanout_nets 1000 \
+    -verbose -congestion_report_file $build/reports/5_congestion_markers.rpt]
 }

@@ -423,7 +423,7 @@ foreach net $held {
 report_floating_nets -verbose
 
 # Legalization
-detailed_placement
+detailed_placement {*}$placement_options
 check_placement -verbose -report_file_name $build/reports/5_scan_placement.rpt
 check_supplies $build/reports/5_scan_supplies.rpt
 

@@ -10,7 +10,7 @@ foreach inst [$block getInsts] {
   set kind cell
   if {[$master isBlock]} {
     set kind [expr {[$master getName] eq "fcl_shard" ? "shard" : "macro"}]
-  } elseif {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+  } elseif {[$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match DECAP* [$master getName]]} {
     continue
   }
   set box [$inst getBBox]
