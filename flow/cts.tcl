@@ -421,6 +421,11 @@ if {[info exists shard_clock_segment]} {
         set location [lmap dbu [[$iterm getInst] getLocation] {um $dbu}]
       }
     }
+    # A feed runs along the spine first, so a tap on the trunk above the
+    # north row would lay its feed over the shards (run t8)
+    if {[lindex $location 1] < $spine_bottom || [lindex $location 1] > $spine_top} {
+      continue
+    }
     lappend taps [list $net [clock_arrival $driver slow max] {*}$location]
   }
 

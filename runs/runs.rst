@@ -120,5 +120,71 @@ commit.
      - not run
      - 38,561
      - not judged
+   * - s7
+     - shard
+     - working tree of ``64d0d61``
+     - ``9_final``
+     - -34.8
+     - -0.36
+     - +18.5 SS, +4.6 FF
+     - 0
+     - 0 (router)
+     - 31,280
+     - 52%
+   * - t4
+     - top
+     - working tree of ``64d0d61``, shard views of s6
+     - ``6_cts``, stopped in repair
+     - -1,125
+     - not read
+     - not read
+     - not run
+     - not run
+     - 38,611
+     - not judged
+   * - t5
+     - top
+     - working tree of ``64d0d61``, shard views of s6
+     - ``6_cts``, stopped at global route
+     - -1,859
+     - -81.2
+     - -6,752 FF
+     - not read
+     - not run
+     - 38,611
+     - not judged
+   * - t6
+     - top
+     - working tree of ``64d0d61``, shard views of s6
+     - ``7_groute``, stopped
+     - +0.8 at ``6_cts``
+     - 0
+     - -22.7 FF at ``6_cts``
+     - 2,027 after one iteration
+     - not run
+     - 38,611
+     - not judged
+   * - s8
+     - shard
+     - ``0bd70d5`` with the flow of ``2eb5edc``
+     - ``9_final``, ``signoff run``
+     - -13.4
+     - -0.021
+     - +22.3 SS, +3.0 FF
+     - 0
+     - 0 (router)
+     - 31,308
+     - 52.1%
+   * - t8
+     - top
+     - ``0bd70d5`` with the flow of ``2eb5edc`` and later, shard views of s7 and s8
+     - ``7_groute`` (running when this row was written)
+     - -514 at ``6_cts``
+     - -5.86
+     - +20.8 SS, +9.2 FF at ``6_cts``
+     - 0 at the first pass
+     - not run
+     - 38,463
+     - not judged
 
 Records of the runs that decided something are in the files beside this one.

@@ -9,79 +9,97 @@ priority. Misses are reported to a learning agent, which inserts and deletes
 flows over a learn port. The block is built in ASAP7 for 1.067 GHz, with 80
 macros, MBIST through an IEEE 1149.1 TAP and full scan.
 
-![Placed top level with the shard drawn into each of its eight copies](doc/layout_top.png)
+![Top level with the routed shard drawn into each of its eight copies](doc/layout_top.png)
 
-The picture is the placed top (786 x 561 um) with the placed shard
-(164 x 239 um) drawn into each copy, the south row mirrored: macros in orange,
-standard cells in blue. `make picture` draws it from the placed databases in
-`build/`; this one is from run t2, whose netlists were synthesized from the
-working tree just before commit `00d3b16`.
+The picture is the top (735.8 x 530.3 um) after its clock tree in run t8,
+with the routed shard of run s8 (164.2 x 238.7 um) drawn into each copy, the
+south row mirrored: macros in orange, standard cells in blue, decaps and
+fillers left out. The channels between shards are kept free of cells.
+`make picture` draws it from the most advanced databases in `build/`.
 
 ## Status
 
-Not signed off. The design is at full size through placement at both levels
-and through the clock tree in the shard; routing, the hand-off views and
-`signoff run` of whole levels have not been run. RTL freeze has not been
-declared. The figures below come from commit `00d3b16` unless a row says
-otherwise. Later commits only share the parsers' parse stage and the scan
-scripts' clock-tree walk, and reword comments and documents.
+Not signed off. RTL freeze is declared at commit `0bd70d5` (the specification,
+section RTL freeze); later RTL changes name their reason in the commit.
+
+The shard is routed with no violation, streamed to GDS, and has had a whole
+`signoff run` in every mode (run s8, from the RTL and flow of commit
+`0bd70d5` with the flow fixes up to `2eb5edc`). The top is placed
+and has its clock tree (run t8) but is not routed yet, so it has no GDS and
+no `signoff run` of its own, and the project's checks that read both final
+levels (flat timing, the clock tree check, the reset and MBIST simulations)
+have not run on final netlists.
+
+The whole `signoff run` of the shard (run s8, 18 minutes, every check and
+every mode) read SIGNOFF FAIL with 23 checks passed and four failed:
+mutants (25 of 30 caught against 26), ir (0.621% drop on VSS against 0.6%),
+slack (-13.4 ps setup at SS in func and mbist, 5 endpoints) and electrical
+(46 pins over the 320 ps slew limit at SS). Gate-level simulation (24 of
+24), LVS, DRC, equivalence, the RTL proof, crossings, clocks and the SDC
+checks passed. All four misses were then listed in `signoff/pending`; no run
+has been made since to read the verdict with them. `runs/signoff.csv` holds
+the run's figures. On the same final database the project's target check
+passes every item and the scan shift simulation passes all four chains.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, shard | 0.937 ns at SS with 5% OCV | +16.9 ps setup, +26.6 ps hold at SS, +7.2 ps hold at FF, after the clock tree, before routing | `6_cts`, run s6 |
-| core clock, top | 0.937 ns at SS with 5% OCV | -12.4 ps setup at placement, ideal clocks, 2 endpoints in `u_parser_eth` (run t3; run t2 of the same RTL in `build/` read -58.6 ps, placement moves it by tens of ps) | `5_place`, runs t2, t3 |
+| core clock, shard | 0.937 ns at SS with 5% OCV | -13.4 ps setup at SS (5 endpoints), +3.0 ps hold at FF, extracted. **Miss** | `signoff run`, s8 |
+| core clock, top | 0.937 ns at SS with 5% OCV | -514 ps after the tree at SS on placement parasitics, from `test_si` into `u_shard7`; hold +9.2 ps at FF. **Miss** | `6_cts`, t8 |
 | capacity | 8,192 flows | 8,192 slots; first FAILED insert at 70.4% fill (mean of 8 seeds, worst 66.6%), so about 5,770 flows. **Miss** | `make fill` |
 | header interval | at most 4.0 cycles a port | 4.0 | bench `workload` |
 | insert interval | at most 16.0 cycles | 16.0 | bench `workload` |
 | latency | at most 15 cycles | 14 | bench `latency` |
-| MBIST, all 80 macros | within 20,000 core cycles | 3,261 (RTL simulation) | bench `mbist` |
-| cells, shard | planned about 24,000, locked ceiling 48,000 | 31,280 at synthesis (`PENDING_DEPTH` 8, CI run of `da6141a`); the plan is corrected to about 31,000 | `1_synth` |
-| cells, top | planned about 18,000, locked ceiling 36,000 | 38,611 at synthesis, 35,394 without buffers (CI run of `da6141a`). **Over the ceiling** | `1_synth` |
-| SLVT share | at most 32% at each level | shard 8.6%, top 7.1% at synthesis | `1_synth` |
-| shard utilization | 52% routed | 50% after the clock tree | `6_cts` |
-| top aspect | about 1.4:1 | 1.402:1 | floorplan check |
-| channels | at most 12 um | 11.79 um in the shard, 10.08 um between shards | floorplan check |
-| insertion delay, shard | 210 ps of the 567 ps raw budget | mean 232 ps, last 250 ps at SS. **Over** | `6_cts` |
-| skew inside a shard | 50 ps | 67 ps at SS over the flops. **Over** | `6_cts` |
-| scan | 4 chains a level, within 2% | 4 x 1,640 (shard), 4 x 2,201 (top), 2 lockup latches; shift simulation passes on all 36 chains | scan stage on placed databases, not yet in the main flow |
-| IR drop | 0.6% shard, 1.8% top | not measured | |
-| DRC, LVS, antennas | clean | not run (not routed) | |
+| MBIST, all 80 macros | within 20,000 core cycles | 3,261 in the RTL bench; 3,202 in the gate-level MBIST simulation of clock-tree netlists (not yet final ones) | bench `mbist`, `make mbist-sim` |
+| cells, shard | planned about 24,000, locked ceiling 48,000 | 31,308 at synthesis; the plan is corrected to about 31,000 | `1_synth`, s8 |
+| cells, top | planned about 18,000, locked ceiling 36,000 | 38,463 at synthesis, 35,281 without buffers. **Over the ceiling** | `1_synth`, t8 |
+| SLVT share | at most 32% at each level | shard 4.1% routed; top 5.9% at synthesis | target check, s8 |
+| shard utilization | 52% routed | 52.1% | target check, s8 |
+| top aspect | about 1.4:1 | 1.388:1 (735.8 x 530.3 um) | floorplan |
+| channels | at most 12 um | 11.79 um in the shard, 10.08 um between shards | target check |
+| insertion delay | 595 ps flat; 330 ps to a shard pin and 210 ps inside | shard: mean 246 ps, last 315 ps; top: shard pins 360 to 366 ps, top flops 545 to 598 ps (`6_cts`). Flat figure not measured. **Over the shares** | `9_final` s8, `6_cts` t8 |
+| skew | 100 ps flat, 50 ps inside a shard | 87.6 ps inside the shard, 53.7 ps over the top's flops; flat not measured. **Over the share** | `9_final` s8, `6_cts` t8 |
+| scan | 4 chains a level, within 2%, lockups | shard 4 x 1,640/1,641 (0.06%), shift simulation passes on the final database; top 4 x 2,201 with 2 lockup latches at `5_scan` | target check, scan stage |
+| IR drop | 0.6% shard, 1.8% top | shard 0.621% on VSS. **Miss**; top not measured | `signoff run`, s8 |
+| DRC, LVS, antennas | clean | shard clean (the kit has no antenna rules); top not routed | `signoff run`, s8 |
+| coverage | 90% of lines and branches | 99.35% lines, 96.71% branches (in CI) | `signoff --only coverage` |
+| mutants | 26 of 30 and 14 of 20 | top draw 26 of 30 and 18 of 20 (CI); shard draw 25 of 30. **Miss** on the shard | CI, s8 |
 
-The bench passes all twelve runs on the RTL. CI's run on a clean clone of
-`da6141a` (13.6 minutes in all) has the mutants check catching 26 of 30 over
-all modules and 18 of 20 in control logic. At `00d3b16` it caught 27 of 30. The
-draw moved with the shared parse stage, and one of the new survivors is a
-stuck input bit of one signature bit's XOR tree in `u_hash`. The signature is
-formed by that one unit for lookups and learn commands alike, so it is thought
-to be invisible at the ports unless it hits the start-way bit. Both Murphi
-models pass (`make model`, outside CI).
+The figures of the top's rows come from commit `0bd70d5` with the flow up to `2eb5edc` and the tree fix after it
+(run t8), those of the shard from run s8 of the same RTL, and the bench and CI
+figures from CI's run on a clean clone of `2eb5edc` (8 passed, 0 failed,
+13.4 minutes).
 
 ### Open items
 
+- The top is not routed. Its global route now has no overflow at the first
+  pass, after the channel blockages, but it had not finished repair when
+  these figures were taken. Its GDS, `signoff run`, flat timing, clock tree
+  check and gate-level simulations of final netlists are still to come.
+- The top misses setup by 514 ps after the tree on a scan input path
+  (`test_si[31]` to `u_shard7`, timed in func mode at the core period), where
+  one repair buffer drives 444 ps of wire across the die.
+- The shard's four sign-off misses (mutants, ir, slack, electrical) are listed
+  in `signoff/pending`. Slew and setup are left for an ECO on the routed
+  database, which is not written yet. The mutant survivors need a blocked
+  kickout walk and a faulty macro in the bench.
 - The table cannot hold 8,192 flows: a two-way table of two-slot buckets stops
   placing near 70% fill with 16 moves. This is a property of the structure
-  that the plan fixes, listed as `capacity_flows` in `signoff/pending`.
-- The top's own logic is 38,611 cells, above the locked ceiling of 36,000
-  (the sign-off size bar, 1.5 times the ceiling, is met). The parsers, the
-  report FIFOs and the hash are the largest parts. Listed as `top_cells`.
-- The shard's clock tree is 22 ps over its share of the insertion budget and
-  17 ps over its share of the skew budget, at placement parasitics.
-- The top misses setup by 12.4 ps at placement in run t3 (two endpoints in
-  `u_parser_eth`, `layout` to `parse_prio`), and by 58.6 ps in run t2 of the
-  same RTL (`tap_trst_n` into the TAP shift register). The shard's views for
-  the top came from its placed database with ideal clocks, so the top's port
-  timing is an estimate.
-- `DEFAULT_QUEUE` now takes effect a cycle later through a distribution
-  register, and the interface gives no window for it yet.
-- Scan chains are stitched by `make scan` on a placed database, but the
-  clock-tree stage still reads the unscanned one, so `scan_chains` stays open
-  in the floorplan check.
-- One surviving mutant (an on-path flag of the kickout walk in shard 3) is
-  thought to be reachable by a longer blocked walk, which the bench does not
-  build yet.
-- Not run yet: routing, parasitic extraction, the hand-off views, `signoff run`
-  of whole levels, gate-level simulation, coverage, equivalence, IR drop, DRC
-  and LVS, flat timing of the hierarchy and the four-state reset simulation.
+  that the plan fixes, listed as `capacity_flows`.
+- The top's own logic is 38,463 cells, above the locked ceiling of 36,000
+  (the sign-off size bar, 1.5 times the ceiling, is met). Listed as
+  `top_cells`.
+- The shard's tree is over its shares of insertion (246 against 210 ps) and
+  skew (88 against 50 ps) after the leaf clusters were made smaller to meet
+  the clock slew limit. The top's tree reaches the shard pins at 363 ps
+  against 330 ps.
+- `DEFAULT_QUEUE` takes effect a cycle later through a distribution register,
+  and the interface gives no window for it yet. Three architecture changes
+  (the MISS key delay line, the completion collector, the counter pipeline)
+  have not had their own design review.
+- The project's own reset simulation counts only control outputs. After
+  reset, 9 bits of each result bus, 11 report bits and all of `s_axil_rdata`
+  stay unknown while their valids are low, which the interface does not
+  forbid.
 
 ## Layout of the repository
 
@@ -93,9 +111,9 @@ models pass (`make model`, outside CI).
 | `protocol/` | Murphi models of the learn protocol and shard pipeline |
 | `constraints/` | SDC of both levels, all four modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their make rules |
-| `scripts/` | the project's own checks: floorplan, scan chains, scan shift, picture |
+| `scripts/` | the project's own checks (floorplan and targets, scan chains and shift, reset and MBIST simulations of the netlists, flat timing, clock tree), GDS streaming and merge, hand-off, picture |
 | `designs/`, `signoff/` | sign-off configurations, the locked limits and the open items |
-| `doc/` | specification, interface, design review, floorplan, constraints, scan, integration |
+| `doc/` | specification, interface, design review, floorplan, constraints, scan, integration, hand-off |
 | `runs/` | the table of runs and their records |
 
 ## Tools
@@ -110,9 +128,13 @@ needs Debian's `rumur`.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks, which `.ci/run` calls: lock, design, bench and mutants through `signoff`, the shard's flow to global placement, the top's synthesis, `signoff run --early` on both, and the floorplan check with its bad case |
+| `make test` | the CI checks, which `.ci/run` calls: lock, design, bench, coverage and mutants through `signoff`, the shard's flow to global placement, the top's synthesis, `signoff run --early` on both, and the floorplan check with its bad case |
+| `make signoff` | both levels from the RTL to GDS, `signoff run` on each, then the project's own checks on the final levels (`scripts/signoff.sh`) |
 | `make bench` | the testbench on the RTL through `signoff`, both levels |
-| `make LEVEL=fcl_shard place` | synthesis, floorplan, power grid and placement of one level (`LEVEL=fcl_top` needs the shard placed first) |
+| `make LEVEL=fcl_shard final gds abstract` | the shard through routing to its final database, GDS and views (`place`, `cts`, `groute`, `route` stop earlier) |
+| `make LEVEL=fcl_top final gds views` | the top on the shard's final views, with the shard's GDS merged |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC, scan chains and TAP description of both levels in `build/handoff` |
+| `make LEVEL=... check-targets`, `make flat-sta clock-check reset-sim mbist-sim` | the project's own checks of the final levels, each with a `-bad` case that must fail |
 | `make LEVEL=fcl_shard scan scan-check scan-sim` | scan stage, chain check and shift simulation |
 | `make model` | Murphi models (outside CI) |
 | `make fill` | reference model fill test |
