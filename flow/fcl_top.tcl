@@ -133,6 +133,10 @@ set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set slew_margin 20
 set setup_margin 25
 
+# Margins of the ECO on the routed database
+set eco_slew_margin 10
+set eco_setup_margin 10
+
 # Detailed routing
 set route_iterations 64
 

@@ -81,6 +81,17 @@ $(STAMP_DIR)/8_route.sha256: $(BUILD)/7_groute.odb $(SDC_FILES) flow/route.tcl f
 $(BUILD)/8_route.odb: $(STAMP_DIR)/8_route.sha256
 	$(OPENROAD_RUN) -log $(BUILD)/logs/8_route.log flow/route.tcl
 
+# ECO on the routed database, outside the default chain until a sign-off
+# run has judged its result
+.PHONY: eco
+eco: $(BUILD)/8_eco.odb
+
+$(STAMP_DIR)/8_eco.sha256: $(BUILD)/8_route.odb $(SDC_FILES) flow/eco.tcl flow/clock.tcl $(PNR_COMMON) FORCE
+	$(write_stamp)
+
+$(BUILD)/8_eco.odb: $(STAMP_DIR)/8_eco.sha256
+	$(OPENROAD_RUN) -log $(BUILD)/logs/8_eco.log flow/eco.tcl
+
 # Final database, DEF, netlist and extracted parasitics
 $(STAMP_DIR)/9_final.sha256: $(BUILD)/8_route.odb $(SDC_FILES) flow/final.tcl flow/clock.tcl $(PNR_COMMON) FORCE
 	$(write_stamp)

@@ -178,11 +178,11 @@ commit.
    * - t8
      - top
      - ``0bd70d5`` with the flow of ``2eb5edc`` and later, shard views of s7 and s8
-     - ``7_groute`` (running when this row was written)
-     - -514 at ``6_cts``
-     - -5.86
-     - +20.8 SS, +9.2 FF at ``6_cts``
-     - 0 at the first pass
+     - ``7_groute``; detailed routing stopped after 6 min to free memory
+     - -676.7
+     - -3.75
+     - +11.1 SS, +9.9 FF
+     - 0
      - not run
      - 38,463
      - not judged

@@ -105,3 +105,23 @@ insertion and skew over both levels have to be read by the clock tree check
 on final netlists, which has not run on the top yet. The setup miss is a scan input: ``test_si[31]`` crosses the
 die to ``u_shard7`` in func mode, and one repair buffer that the legalizer
 moved away from a blocked channel drives 67 fF over 444 ps.
+
+Global routing of t8 took 2 min 26 s with no overflow. On global-route
+parasitics the shard pins arrive at 277 to 280 ps and the top's flops at 439
+to 530 ps at SS, and setup reads -676.7 ps on the same scan input paths,
+which repair at global route did not mend. Detailed routing was stopped after
+six minutes, with 40 of the machine's 47 GB in use beside the shard's ECO
+route, so the top has no routed database yet.
+
+ECO on the routed shard
+-----------------------
+
+A first ECO stage (``flow/eco.tcl``, ``make eco``) read the routed s8
+database with extracted parasitics, whose slack matched the sign-off run
+(-13.4 ps at SS, +3.0 ps at FF). Repair inserted 40 buffers for slew and 65
+for hold, and the wires of the 438 nets on new, moved or resized cells were
+taken off. The incremental detailed route then reported 2,150,889 violations
+at the end of its first iteration and was stopped. Its shape counts on M2 to
+M6 were those of an unrouted shard, so the router did not take the existing
+wires as routed. The cause was not found in this run. The stage stays outside
+the default chain, and the final database is the one without the ECO.

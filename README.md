@@ -24,9 +24,10 @@ section RTL freeze); later RTL changes name their reason in the commit.
 
 The shard is routed with no violation, streamed to GDS, and has had a whole
 `signoff run` in every mode (run s8, from the RTL and flow of commit
-`0bd70d5` with the flow fixes up to `2eb5edc`). The top is placed
-and has its clock tree (run t8) but is not routed yet, so it has no GDS and
-no `signoff run` of its own, and the project's checks that read both final
+`0bd70d5` with the flow fixes up to `2eb5edc`). The top is globally
+routed with no overflow (run t8), but its detailed routing was stopped to
+free memory for the shard's ECO, so it has no GDS and no `signoff run` of
+its own, and the project's checks that read both final
 levels (flat timing, the clock tree check, the reset and MBIST simulations)
 have not run on final netlists.
 
@@ -44,7 +45,7 @@ passes every item and the scan shift simulation passes all four chains.
 | target | specification | measured | from |
 |---|---|---|---|
 | core clock, shard | 0.937 ns at SS with 5% OCV | -13.4 ps setup at SS (5 endpoints), +3.0 ps hold at FF, extracted. **Miss** | `signoff run`, s8 |
-| core clock, top | 0.937 ns at SS with 5% OCV | -514 ps after the tree at SS on placement parasitics, from `test_si` into `u_shard7`; hold +9.2 ps at FF. **Miss** | `6_cts`, t8 |
+| core clock, top | 0.937 ns at SS with 5% OCV | -676.7 ps at SS on global-route parasitics, from `test_si` into `u_shard7`; hold +9.9 ps at FF. **Miss** | `7_groute`, t8 |
 | capacity | 8,192 flows | 8,192 slots; first FAILED insert at 70.4% fill (mean of 8 seeds, worst 66.6%), so about 5,770 flows. **Miss** | `make fill` |
 | header interval | at most 4.0 cycles a port | 4.0 | bench `workload` |
 | insert interval | at most 16.0 cycles | 16.0 | bench `workload` |
@@ -56,8 +57,8 @@ passes every item and the scan shift simulation passes all four chains.
 | shard utilization | 52% routed | 52.1% | target check, s8 |
 | top aspect | about 1.4:1 | 1.388:1 (735.8 x 530.3 um) | floorplan |
 | channels | at most 12 um | 11.79 um in the shard, 10.08 um between shards | target check |
-| insertion delay | 595 ps flat; 330 ps to a shard pin and 210 ps inside | shard: mean 246 ps, last 315 ps; top: shard pins 360 to 366 ps, top flops 545 to 598 ps (`6_cts`). Flat figure not measured. **Over the shares** | `9_final` s8, `6_cts` t8 |
-| skew | 100 ps flat, 50 ps inside a shard | 87.6 ps inside the shard, 53.7 ps over the top's flops; flat not measured. **Over the share** | `9_final` s8, `6_cts` t8 |
+| insertion delay | 595 ps flat; 330 ps to a shard pin and 210 ps inside | shard: mean 246 ps, last 315 ps; top at global route: shard pins 277 to 280 ps, top flops 439 to 530 ps. Flat figure not measured. **Over the shard's share** | `9_final` s8, `7_groute` t8 |
+| skew | 100 ps flat, 50 ps inside a shard | 87.6 ps inside the shard, 90.6 ps over the top's flops at global route; flat not measured. **Over the share** | `9_final` s8, `7_groute` t8 |
 | scan | 4 chains a level, within 2%, lockups | shard 4 x 1,640/1,641 (0.06%), shift simulation passes on the final database; top 4 x 2,201 with 2 lockup latches at `5_scan` | target check, scan stage |
 | IR drop | 0.6% shard, 1.8% top | shard 0.621% on VSS. **Miss**; top not measured | `signoff run`, s8 |
 | DRC, LVS, antennas | clean | shard clean (the kit has no antenna rules); top not routed | `signoff run`, s8 |
@@ -71,16 +72,17 @@ figures from CI's run on a clean clone of `2eb5edc` (8 passed, 0 failed,
 
 ### Open items
 
-- The top is not routed. Its global route now has no overflow at the first
-  pass, after the channel blockages, but it had not finished repair when
-  these figures were taken. Its GDS, `signoff run`, flat timing, clock tree
+- The top is not routed in detail. Its global route has no overflow, after
+  the channel blockages (2 min 26 s). Its GDS, `signoff run`, flat timing, clock tree
   check and gate-level simulations of final netlists are still to come.
-- The top misses setup by 514 ps after the tree on a scan input path
-  (`test_si[31]` to `u_shard7`, timed in func mode at the core period), where
-  one repair buffer drives 444 ps of wire across the die.
+- The top misses setup by 677 ps at global route on scan input paths
+  (`test_si` to `u_shard7`, timed in func mode at the core period). After the
+  tree, one repair buffer drove 444 ps of wire across the die there.
 - The shard's four sign-off misses (mutants, ir, slack, electrical) are listed
   in `signoff/pending`. Slew and setup are left for an ECO on the routed
-  database, which is not written yet. The mutant survivors need a blocked
+  database. A first ECO stage (`make eco`, outside the default chain) found
+  the same slack as sign-off and made its repairs, but its detailed route
+  ignored the existing wires and was stopped at 2.15 million violations. The mutant survivors need a blocked
   kickout walk and a faulty macro in the bench.
 - The table cannot hold 8,192 flows: a two-way table of two-slot buckets stops
   placing near 70% fill with 16 moves. This is a property of the structure
@@ -91,7 +93,7 @@ figures from CI's run on a clean clone of `2eb5edc` (8 passed, 0 failed,
 - The shard's tree is over its shares of insertion (246 against 210 ps) and
   skew (88 against 50 ps) after the leaf clusters were made smaller to meet
   the clock slew limit. The top's tree reaches the shard pins at 363 ps
-  against 330 ps.
+  against 330 ps on placement parasitics and at 278 ps on global-route ones.
 - `DEFAULT_QUEUE` takes effect a cycle later through a distribution register,
   and the interface gives no window for it yet. Three architecture changes
   (the MISS key delay line, the completion collector, the counter pipeline)
