@@ -323,10 +323,10 @@ apart, and each is 25 fF, so a single buffer for the row left the far pins
 arrival brings the row nearest its target at FF, the mean arrival of the 497
 registers that drive the macros less 50 ps.
 
-The nearest net turns out to be the root's own for both rows, and the lead
-is limited by the wire from the root to the rows. Way 1, 40 above the root,
-leads its drivers by 30 to 36 ps at FF, and way 0 at the far edge by 10 to
-16 ps. That was still enough to take every macro input out of hold repair.
+The nearest net turns out to be the root's own for both rows, and the
+advance is limited by the wire from the root to the rows. Way 1, 40 above
+the root, is clocked 30 to 36 ps ahead of its drivers at FF, and way 0 at the
+far edge 10 to 16 ps ahead. That was still enough to take every macro input out of hold repair.
 No hold buffer in the run drives a macro input, and the worst macro input
 has 14 ps of hold slack at FF and 17 ps of setup slack at SS. The 1,418 hold
 buffers all end at flops, nearly all at the shard's input registers, whose
