@@ -68,7 +68,8 @@ passes every item and the scan shift simulation passes all four chains.
 The figures of the top's rows come from commit `0bd70d5` with the flow up to `2eb5edc` and the tree fix after it
 (run t8), those of the shard from run s8 of the same RTL, and the bench and CI
 figures from CI's run on a clean clone of `2eb5edc` (8 passed, 0 failed,
-13.4 minutes).
+13.4 minutes). CI passed again on a clean clone of `84b20f0` (8 passed, 0
+failed, 13.2 minutes); later commits change only documents.
 
 ### Open items
 
