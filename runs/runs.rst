@@ -186,5 +186,27 @@ commit.
      - not run
      - 38,463
      - not judged
+   * - t7
+     - top
+     - working tree of ``0bd70d5``, shard views of s7, own folder
+     - stopped during placement, superseded by t8
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - not read
+     - not judged
+   * - s8e
+     - shard
+     - ECO of the s8 database, working tree of ``84b20f0``
+     - ``8_eco`` detailed route, stopped
+     - -13.4 before repair
+     - -0.021 before repair
+     - +3.0 FF before repair
+     - not read
+     - 2,150,889 after the first iteration
+     - 31,308
+     - not judged
 
 Records of the runs that decided something are in the files beside this one.
