@@ -121,6 +121,21 @@ proc write_stage {name} {
   write_db $::build/$name.odb
 }
 
+# Violations in a detailed router's report, none when it wrote no report
+proc route_violations {report} {
+  set violations 0
+  if {[file exists $report]} {
+    set in [open $report]
+    while {[gets $in line] >= 0} {
+      if {[string match {violation type:*} $line]} {
+        incr violations
+      }
+    }
+    close $in
+  }
+  return $violations
+}
+
 # Block instances
 proc block_instances {} {
   set macros {}

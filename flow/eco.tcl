@@ -58,16 +58,7 @@ utl::info FLW 160 "[dict size $touched] nets rerouted after the repair"
 global_route -end_incremental
 detailed_route -output_drc $build/reports/8_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
-set violations 0
-if {[file exists $build/reports/8_eco_drc.rpt]} {
-  set in [open $build/reports/8_eco_drc.rpt]
-  while {[gets $in line] >= 0} {
-    if {[string match {violation type:*} $line]} {
-      incr violations
-    }
-  }
-  close $in
-}
+set violations [route_violations $build/reports/8_eco_drc.rpt]
 if {$violations > 0} {
   write_db $build/8_eco_violations.odb
   utl::error FLW 161 "the ECO route leaves $violations violations, see $build/reports/8_eco_drc.rpt"

@@ -18,16 +18,7 @@ detailed_route -output_drc $build/reports/8_route_drc.rpt -droute_end_iter $rout
 # The router's own count is read from its report. A violation left after
 # the last iteration fails the stage, after the database is kept for
 # inspection under a name of its own.
-set violations 0
-if {[file exists $build/reports/8_route_drc.rpt]} {
-  set in [open $build/reports/8_route_drc.rpt]
-  while {[gets $in line] >= 0} {
-    if {[string match {violation type:*} $line]} {
-      incr violations
-    }
-  }
-  close $in
-}
+set violations [route_violations $build/reports/8_route_drc.rpt]
 set out [open $build/reports/8_route.rpt w]
 puts $out "detailed routing violations: $violations"
 close $out
