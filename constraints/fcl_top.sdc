@@ -71,11 +71,27 @@ if {$mode_named} {
 # keeps hold at the launch edge. Each capture clock gets its own count of
 # its periods, since a count of launch periods moves hold several
 # nanoseconds late on the AXI4-Lite registers.
+# The scan inputs get the same treatment, since with test_se free their
+# paths into the scan flops are shift paths too.
 if {!$mode_named} {
-  set_multicycle_path -setup -end 10 -from [get_ports test_se] -to [get_clocks clk]
-  set_multicycle_path -hold -end 9 -from [get_ports test_se] -to [get_clocks clk]
-  set_multicycle_path -setup -end 5 -from [get_ports test_se] -to [get_clocks axil_clk]
-  set_multicycle_path -hold -end 4 -from [get_ports test_se] -to [get_clocks axil_clk]
+  set_multicycle_path -setup -end 10 -from [get_ports {test_se test_si*}] -to [get_clocks clk]
+  set_multicycle_path -hold -end 9 -from [get_ports {test_se test_si*}] -to [get_clocks clk]
+  set_multicycle_path -setup -end 5 -from [get_ports {test_se test_si*}] -to [get_clocks axil_clk]
+  set_multicycle_path -hold -end 4 -from [get_ports {test_se test_si*}] -to [get_clocks axil_clk]
+}
+
+# Scan inputs
+# Thirty-two of the scan inputs feed the shards' test_si pins across the
+# die. Inside a shard each of them reaches only the SI pin of a scan flop
+# whose SE follows test_se, and at the top the shards' test_se pins follow
+# the port, so with test_se held at 0 no value on test_si reaches a register.
+# The timer cannot see that behind a shard's timing view, so in the
+# functional and MBIST modes the setup check into those pins is dropped and
+# the hold check stays. scripts/scan_input_check.tcl proves the structure on
+# the final databases of both levels. The scan modes time these paths at the
+# 10 ns scan clock.
+if {$mode_named && $mode in {func mbist}} {
+  set_false_path -setup -from [get_ports test_si*] -to [get_pins u_shard*/test_si*]
 }
 
 # Drivers and loads

@@ -282,6 +282,32 @@ so they are timed there as ordinary inputs. The TAP stays off the chains, so
 ``axil_clk``, and no exception is written for that pair because sign-off
 fails an exception that matches nothing.
 
+Scan inputs
+-----------
+
+Thirty-two of the 36 scan inputs feed the shards' ``test_si`` pins, and the
+farthest shard sits across the die from the test ports. The shard's timing
+view gives those pins a setup check against ``clk`` whatever ``test_se`` is,
+because a Liberty arc carries no mode. Inside a shard, each ``test_si`` pin
+reaches only the SI pin of a scan flop whose SE follows the shard's
+``test_se``, and at the top each shard's ``test_se`` follows the port. With
+``test_se`` held at 0, as in ``func`` and ``mbist``, every scan flop takes D
+and no value on ``test_si`` reaches a register. In those two modes the SDC
+drops the setup check from ``test_si`` to the shards' ``test_si`` pins; the
+hold check stays. The scan modes time the same paths against the 10 ns scan
+clock.
+
+The exception rests on the structure, and ``scripts/scan_input_check.tcl``
+(``make scan-input-check`` for each level) proves it on a final database: it
+follows every ``test_si`` port through buffers and inverters to its loads,
+fails on any load that is not a scan flop's SI pin or a shard's ``test_si``
+pin, and fails where the select pin of such a load is not driven from
+``test_se`` through buffers with even inversion. ``make scan-input-check-bad``
+plants a scan input on a flop's D pin and requires the check to fail on it.
+In the global-routed top of run ``t8`` these pins missed setup by up to
+676 ps in the flow's reading, on wires over the shards where no buffer can
+stand.
+
 SRAM hold
 ---------
 
@@ -301,7 +327,9 @@ functional constraints with ``test_se`` left free, so that hold repair also
 covers the shift paths once the chains are stitched. At the top, the paths
 from ``test_se`` then get ten core periods for setup in this reading alone,
 since its tree across the die takes about 1.5 ns at SS (``5_scan`` of the top
-read -1,082 ps at one period). This relaxes nothing that sign-off times. Every
+read -1,082 ps at one period). The scan inputs ``test_si`` get the same ten
+periods in this reading, since with ``test_se`` free their paths into the scan
+flops are shift paths too. This relaxes nothing that sign-off times. Every
 named mode with the 937 ps clock holds ``test_se`` by case analysis, and
 ``scan_shift`` times the same paths against its 10 ns clock. After clock tree
 synthesis the flow sets ``::clock_tree_built`` to 1 and reads the file again.

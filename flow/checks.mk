@@ -10,6 +10,7 @@ TARGETS_DB ?= $(BUILD)/9_final.odb
 export FLAT_REPORT_DIR
 
 .PHONY: flat-sta clock-check check-targets flat-sta-bad clock-check-bad check-targets-bad
+.PHONY: scan-input-check scan-input-check-bad
 
 flat-sta:
 	THREADS=$(STA_THREADS) scripts/flat_sta.sh timing
@@ -55,6 +56,20 @@ check-targets-bad:
 	  $(OPENROAD_RUN) -log $(BUILD)/logs/check_targets_bad.log scripts/check_targets.tcl; then \
 	  echo "the target check passed a signal wire on M8"; exit 1; fi
 	grep '^FAIL routing_layers .* up to M8' $(BUILD)/logs/check_targets_bad.log
+
+# Scan inputs reach only scan-data pins selected by test_se, at each level
+# (the proof behind the scan input exception of the constraints)
+SCAN_INPUT_DB ?= $(BUILD)/9_final.odb
+
+scan-input-check:
+	SCAN_INPUT_DB=$(SCAN_INPUT_DB) $(OPENROAD_RUN) -log $(BUILD)/logs/scan_input_check.log scripts/scan_input_check.tcl
+
+scan-input-check-bad:
+	mkdir -p $(BUILD)/scan_input_bad
+	SCAN_INPUT_DB=$(SCAN_INPUT_DB) BROKEN_DB=$(BUILD)/scan_input_bad/broken.odb $(OPENROAD_RUN) tests/cases/scan_input_to_d.tcl
+	if SCAN_INPUT_DB=$(BUILD)/scan_input_bad/broken.odb $(OPENROAD_RUN) -log $(BUILD)/logs/scan_input_check_bad.log \
+	  scripts/scan_input_check.tcl; then echo "the scan input check passed a scan input on a data pin"; exit 1; fi
+	grep '^FAIL test_si\[0\] reaches .*/D (SDF' $(BUILD)/logs/scan_input_check_bad.log
 
 # Gate-level reset and MBIST simulations of the final netlists
 GLS_BUILD ?= build/gls

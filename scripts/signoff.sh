@@ -48,6 +48,8 @@ step shard_scan_shift env LEVEL=fcl_shard BUILD=build/fcl_shard SCAN_DB=build/fc
   scripts/scan_shift_sim.sh
 step top_scan_shift env LEVEL=fcl_top BUILD=build/fcl_top SCAN_DB=build/fcl_top/9_final.odb \
   SHARD_SCAN_DB=build/fcl_shard/9_final.odb scripts/scan_shift_sim.sh
+step shard_scan_inputs make LEVEL=fcl_shard scan-input-check
+step top_scan_inputs make LEVEL=fcl_top scan-input-check
 step shard_targets make LEVEL=fcl_shard check-targets
 step top_targets make LEVEL=fcl_top check-targets
 step reset_sim make reset-sim
