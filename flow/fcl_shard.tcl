@@ -117,9 +117,10 @@ set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.10 M6 0.10}
 set slew_margin 20
 set setup_margin 25
 
-# Margins of the ECO on the routed database
-set eco_slew_margin 10
-set eco_setup_margin 10
+# Margins of the ECO on the routed database. The ECO routes the whole level
+# again, so its margins allow for the change of wires that follows.
+set eco_slew_margin 20
+set eco_setup_margin 15
 
 # Detailed routing
 set route_iterations 64

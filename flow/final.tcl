@@ -2,23 +2,12 @@
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/clock.tcl
+source [file dirname [info script]]/nets.tcl
 
-read_db $build/8_route.odb
-
-# Net names
-# A net named exactly like an instance makes the parasitics reader take the
-# net's internal nodes for pins of that instance, so such a net is renamed.
-# Clock trees built before the tree stage named its nets apart had them.
+# The routed database is the ECO stage's where the level has one
+read_db $build/$::env(ROUTED_STAGE).odb
 set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename ${name}_net
-    incr renamed
-  }
-}
-utl::info FLW 150 "$renamed nets renamed apart from instances"
+rename_nets_apart
 
 # Fill cells
 # Each threshold flavour has its own implant, so a gap is filled with the

@@ -81,19 +81,25 @@ $(STAMP_DIR)/8_route.sha256: $(BUILD)/7_groute.odb $(SDC_FILES) flow/route.tcl f
 $(BUILD)/8_route.odb: $(STAMP_DIR)/8_route.sha256
 	$(OPENROAD_RUN) -log $(BUILD)/logs/8_route.log flow/route.tcl
 
-# ECO on the routed database, outside the default chain until a sign-off
-# run has judged its result
+# ECO on the routed database
+# Levels listed in ECO_LEVELS go through the ECO stage, and their final
+# stage reads its database. The shard's first sign-off run (s8) left slew
+# and setup misses that only extracted parasitics show.
+ECO_LEVELS ?= fcl_shard
+ROUTED_STAGE := $(if $(filter $(LEVEL),$(ECO_LEVELS)),8_eco,8_route)
+export ROUTED_STAGE
+
 .PHONY: eco
 eco: $(BUILD)/8_eco.odb
 
-$(STAMP_DIR)/8_eco.sha256: $(BUILD)/8_route.odb $(SDC_FILES) flow/eco.tcl flow/clock.tcl $(PNR_COMMON) FORCE
+$(STAMP_DIR)/8_eco.sha256: $(BUILD)/8_route.odb $(SDC_FILES) flow/eco.tcl flow/nets.tcl flow/clock.tcl $(PNR_COMMON) FORCE
 	$(write_stamp)
 
 $(BUILD)/8_eco.odb: $(STAMP_DIR)/8_eco.sha256
 	$(OPENROAD_RUN) -log $(BUILD)/logs/8_eco.log flow/eco.tcl
 
 # Final database, DEF, netlist and extracted parasitics
-$(STAMP_DIR)/9_final.sha256: $(BUILD)/8_route.odb $(SDC_FILES) flow/final.tcl flow/clock.tcl $(PNR_COMMON) FORCE
+$(STAMP_DIR)/9_final.sha256: $(BUILD)/$(ROUTED_STAGE).odb $(SDC_FILES) flow/final.tcl flow/nets.tcl flow/clock.tcl $(PNR_COMMON) FORCE
 	$(write_stamp)
 
 $(BUILD)/9_final.odb: $(STAMP_DIR)/9_final.sha256
