@@ -60,7 +60,7 @@
       "+test=shortframes",
       "+test=fill",
       "+test=axil",
-      "+test=mbist",
+      "+test=mbist +stuck_macro=u_shard0.u_sram3 +stuck_bit=77",
       "+test=resets",
       "+test=random +seed=1",
       "+test=random +seed=2"

@@ -339,7 +339,11 @@ stored word, which would break deletes, moves, the clearing sweep and March
 C-. The project's own model (``tb/fakeram_256x128.sv``) writes plainly, reads
 the old word on a write, and gives unknown read data in a cycle without
 ``ce_in``. It is named as the macro's model at both levels and used in every
-simulation of the project.
+simulation of the project. For fault runs the plusargs
+``+stuck_macro=u_shardN.u_sramM`` and ``+stuck_bit=B`` hold one data bit at 1
+in every word of one macro. The bench's ``mbist`` run uses them on
+``u_shard0.u_sram3``, bit 77, and then requires exactly that macro's fail flag,
+and the gate-level MBIST simulation uses them for its bad case.
 
 Fill experiment
 ---------------

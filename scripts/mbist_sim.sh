@@ -19,16 +19,14 @@ fail() {
 for tool in verilator python3 timeout; do
   command -v "$tool" >/dev/null || fail "$tool is not installed"
 done
-model=tb/fakeram_256x128.sv
 plusargs=()
 # A stuck bit is given as MACRO:BIT, for example u_shard3.u_sram7:77
 if [[ -n $STUCK ]]; then
   [[ $STUCK =~ ^(u_shard[0-7]\.u_sram[0-9]):([0-9]+)$ ]] && ((BASH_REMATCH[2] < 128)) \
     || fail "MBIST_SIM_STUCK must look like u_shard3.u_sram7:77, with a bit below 128"
-  model=scripts/mbist_fakeram_256x128.sv
   plusargs=(+stuck_macro="${BASH_REMATCH[1]}" +stuck_bit="${BASH_REMATCH[2]}")
 fi
-for file in "$model" scripts/mbist_sim.sv scripts/gls_common.sh; do
+for file in tb/fakeram_256x128.sv scripts/mbist_sim.sv scripts/gls_common.sh; do
   [[ -e $file ]] || fail "$file does not exist"
 done
 rm -rf "$WORK"
@@ -48,7 +46,7 @@ if ! timeout "$TIMEOUT" verilator --binary --timing -j "$JOBS" --threads 1 --top
   --x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-PINMISSING -Wno-UNOPTFLAT -Wno-COMBDLY \
   -Wno-LATCH -Wno-NOLATCH -Wno-TIMESCALEMOD \
-  "$WORK/cells.v" "$WORK/stubs.v" "$model" "$WORK/fcl_shard.v" "$WORK/fcl_top.v" scripts/mbist_sim.sv \
+  "$WORK/cells.v" "$WORK/stubs.v" tb/fakeram_256x128.sv "$WORK/fcl_shard.v" "$WORK/fcl_top.v" scripts/mbist_sim.sv \
   >"$WORK/build.log" 2>&1; then
   fail "Verilator build failed or took over $TIMEOUT s, see $WORK/build.log"
 fi

@@ -21,8 +21,29 @@ module fakeram_256x128
    input                    ce_in;
 
    reg    [BITS-1:0]        mem [0:WORD_DEPTH-1];
+   reg    [BITS-1:0]        stuck;
 
    integer j;
+   string  path;
+   string  target;
+   integer bit_index;
+
+   // Stuck bit for fault runs
+   // +stuck_macro=u_shard3.u_sram7 +stuck_bit=77 holds that data bit at 1 in
+   // every word of one macro. The path is read outside any named block, which
+   // would add the block's name. A netlist flattens the shard into escaped
+   // names, which the simulators print with dots, so one suffix serves both.
+   initial begin
+      stuck = {BITS{1'b0}};
+      path = $sformatf("%m");
+      if ($value$plusargs("stuck_macro=%s", target) && $value$plusargs("stuck_bit=%d", bit_index)) begin
+         target = {".", target, ".u_macro"};
+         if (path.len() >= target.len() && path.substr(path.len() - target.len(), path.len() - 1) == target) begin
+            stuck[bit_index] = 1'b1;
+            $display("bit %0d stuck at 1 in %s", bit_index, path);
+         end
+      end
+   end
 
    always @(posedge clk) begin
       if (ce_in) begin
@@ -32,7 +53,7 @@ module fakeram_256x128
                mem[j] <= {BITS{1'bx}};
             end
          end else if (we_in) begin
-            mem[addr_in] <= wd_in;
+            mem[addr_in] <= wd_in | stuck;
          end
          rd_out <= mem[addr_in];
       end else begin

@@ -5,6 +5,7 @@ module fcl_tb;
 
   import fcl_pkg::KEY_W;
   import fcl_pkg::SHARDS;
+  import fcl_pkg::MACROS;
   import fcl_pkg::PENDING_DEPTH;
   import fcl_model_pkg::*;
   import fcl_tb_pkg::*;
@@ -1181,7 +1182,11 @@ module fcl_tb;
   endfunction
 
   function automatic key_t new_key();
-    return flow_key(any_flow());
+    key_t key;
+    do begin
+      key = flow_key(any_flow());
+    end while (!stuck_clear(key));
+    return key;
   endfunction
 
   // Any shard when shard is negative
@@ -1587,6 +1592,22 @@ module fcl_tb;
     return index;
   endfunction
 
+  // A flow stored in the given way and bucket whose other bucket is other
+  function automatic key_t way_key(int shard, int way, int bucket, int other, bit start_way = 1'b0);
+    return way == 0 ? bucket_key(shard, bucket, other, start_way) : bucket_key(shard, other, bucket, start_way);
+  endfunction
+
+  // Slot choices of the next walk steps, bit k for step k + 1
+  function automatic logic [31:0] walk_choices(int shard);
+    logic [15:0] value = model.walk[shard];
+    logic [31:0] choices;
+    for (int k = 0; k < 32; k++) begin
+      choices[k] = value[0];
+      value = {value[0] ^ value[2] ^ value[3] ^ value[5], value[15:1]};
+    end
+    return choices;
+  endfunction
+
   // reports
 
   // shortframes
@@ -1605,6 +1626,60 @@ module fcl_tb;
   // axil
 
   // mbist
+
+  // Stuck bit of the macro model
+  // A named bit (+stuck_macro=u_shardN.u_sramM +stuck_bit=B) must set exactly
+  // that macro's fail flag. Only the mbist test keeps flows clear of it.
+  bit stuck_named;
+  int stuck_shard;
+  bit stuck_way;
+  bit stuck_slot;
+  logic [SHARDS*MACROS-1:0] expected_fail;
+  bit stuck_bucket [256];
+
+  function automatic void stuck_settings();
+    string target;
+    string test;
+    int macro;
+    int bit_index;
+    stuck_named = 1'b0;
+    expected_fail = '0;
+    foreach (stuck_bucket[b]) begin
+      stuck_bucket[b] = 1'b0;
+    end
+    if (!$value$plusargs("stuck_macro=%s", target)) begin
+      return;
+    end
+    if (!$value$plusargs("stuck_bit=%d", bit_index) || $sscanf(target, "u_shard%d.u_sram%d", stuck_shard, macro) != 2
+        || target != $sformatf("u_shard%0d.u_sram%0d", stuck_shard, macro) || stuck_shard < 0 || stuck_shard >= SHARDS
+        || macro < 0 || macro >= MACROS || bit_index < 0 || bit_index > 127) begin
+      fail($sformatf("bench setup: stuck bit %s bit %0d is not a macro and bit of this block", target, bit_index));
+      return;
+    end
+    if (!$value$plusargs("test=%s", test) || test != "mbist") begin
+      fail("bench setup: a stuck bit is only allowed in the mbist test");
+      return;
+    end
+    stuck_named = 1'b1;
+    expected_fail[MACROS * stuck_shard + macro] = 1'b1;
+    stuck_way = macro >= 5;
+    stuck_slot = 128 * (macro % 5) + bit_index >= 320;
+  endfunction
+
+  // A stored flow under the stuck bit would miss or return a wrong payload.
+  // We give every flow of the faulty shard its own way 0 bucket, so that all
+  // of them stay in slot 0 of way 0, and none at all when the bit is there.
+  function automatic bit stuck_clear(key_t key);
+    int bucket = int'(hash_h0(key));
+    if (!stuck_named || hash_shard(key) != stuck_shard) begin
+      return 1'b1;
+    end
+    if ((stuck_way == 1'b0 && stuck_slot == 1'b0) || stuck_bucket[bucket]) begin
+      return 1'b0;
+    end
+    stuck_bucket[bucket] = 1'b1;
+    return 1'b1;
+  endfunction
 
   // resets
 
@@ -2280,6 +2355,120 @@ module fcl_tb;
       end
     endtask
 
+    // One move out of a fresh full bucket, to step the walk register
+    task advance_walk(input int shard, ref bit used0[256], ref bit used1[256], input int blocked);
+      learn_command command;
+      int head = draw_bucket(used0);
+      repeat (2) void'(learn(1'b0, bucket_key(shard, head, draw_bucket(used1)), random_payload()));
+      command = learn(1'b0, bucket_key(shard, head, blocked), random_payload());
+      expect_model(command, INSERTED, 1, "walk register step");
+      wait_learned("walk register step");
+    endtask
+
+    // Walk back to a bucket on its own path. The first length steps follow a
+    // chain of full buckets to bucket F, the next takes a flow of F to bucket
+    // G, and G's victim returns to F, where the walk register picks the slot
+    // already on the path. The walk must take the other slot, whose flow has
+    // room in R. A walk that misses its path goes on through the other flow
+    // of G into T, whose flows point back to G, and ends FAILED. We first step
+    // the walk register with single moves elsewhere until it gives that
+    // pattern (with the on-path slot given by slot unless it is negative).
+    task return_walk(input int shard, ref bit used0[256], ref bit used1[256], input int blocked, input bit start_way,
+                     input int length, input int slot);
+      int chain [16];
+      int way_of [16];
+      int way_g;
+      int bucket_g;
+      int bucket_r;
+      int bucket_t;
+      int attempts;
+      logic [31:0] choices;
+      bit slot_f;
+      bit slot_g;
+      key_t dummy[$];
+      key_t flows[2][$];
+      key_t check[$];
+      learn_command command;
+      string where = $sformatf("return to path entry %0d from way %0d", length - 1, start_way);
+
+      // Walk register pattern
+      attempts = 0;
+      choices = walk_choices(shard);
+      while (choices[length + 1] != choices[length - 1] || (slot >= 0 && choices[length - 1] != 1'(slot))) begin
+        if (attempts == 32) begin
+          fail($sformatf("bench setup %s: no walk register pattern after %0d steps", where, attempts));
+          return;
+        end
+        advance_walk(shard, used0, used1, blocked);
+        attempts++;
+        choices = walk_choices(shard);
+      end
+      slot_f = choices[length - 1];
+      slot_g = choices[length];
+
+      // Buckets
+      for (int i = 0; i < length; i++) begin
+        way_of[i] = start_way ^ i[0];
+        chain[i] = way_of[i] == 0 ? draw_bucket(used0) : draw_bucket(used1);
+      end
+      way_g = 1 - way_of[length - 1];
+      bucket_g = way_g == 0 ? draw_bucket(used0) : draw_bucket(used1);
+      bucket_r = way_g == 0 ? draw_bucket(used0) : draw_bucket(used1);
+      bucket_t = way_g == 0 ? draw_bucket(used1) : draw_bucket(used0);
+
+      // Flows in slot order, way 0 first, since a flow goes to way 1 only
+      // when its way 0 bucket is full. R is filled for that reason too when it
+      // is in way 0, and gets its room once the flows of F are in.
+      for (int i = 0; i < length - 1; i++) begin
+        repeat (2) flows[way_of[i]].push_back(way_key(shard, way_of[i], chain[i], chain[i+1]));
+      end
+      for (int j = 0; j < 2; j++) begin
+        flows[1 - way_g].push_back(way_key(shard, 1 - way_g, chain[length - 1], 1'(j) == slot_f ? bucket_g : bucket_r));
+      end
+      for (int j = 0; j < 2; j++) begin
+        flows[way_g].push_back(way_key(shard, way_g, bucket_g, 1'(j) == slot_g ? chain[length - 1] : bucket_t));
+      end
+      repeat (2) flows[1 - way_g].push_back(way_key(shard, 1 - way_g, bucket_t, bucket_g));
+      if (way_g == 0) begin
+        repeat (2) dummy.push_back(bucket_key(shard, bucket_r, draw_bucket(used1)));
+      end
+      foreach (flows[0][i]) begin
+        command = learn(1'b0, flows[0][i], random_payload());
+        expect_model(command, INSERTED, 0, where);
+      end
+      foreach (dummy[i]) begin
+        command = learn(1'b0, dummy[i], random_payload());
+        expect_model(command, INSERTED, 0, where);
+      end
+      foreach (flows[1][i]) begin
+        command = learn(1'b0, flows[1][i], random_payload());
+        expect_model(command, INSERTED, 0, where);
+      end
+      if (way_g == 0) begin
+        command = learn(1'b1, dummy[0], random_payload());
+        expect_model(command, DELETED, 0, where);
+      end
+      wait_learned(where);
+
+      // The walk, with lookups of its flows going on
+      check = flows[0];
+      foreach (flows[1][i]) begin
+        check.push_back(flows[1][i]);
+      end
+      if (way_g == 0) begin
+        check.push_back(dummy[1]);
+      end
+      command = learn(1'b0, way_key(shard, start_way, chain[0], chain[1], start_way), random_payload());
+      headers_for(check, 200);
+      expect_model(command, INSERTED, length + 2, where);
+      wait_learned(where);
+      check.push_back(command.key);
+      if (way_g == 0) begin
+        check.push_back(dummy[0]);
+      end
+      probe(check, where);
+    endtask
+
     task learn_shard(int shard);
       bit used0 [256];
       bit used1 [256];
@@ -2374,6 +2563,12 @@ module fcl_tb;
         check.push_back(command.key);
         probe(check, "after the walk from way 1");
       end
+
+      // Walks that come back to a bucket on their own path, at path entries
+      // 2, 6 and 11 and from both start ways
+      return_walk(shard, used0, used1, chain[1], 1'b0, 3, 1);
+      return_walk(shard, used0, used1, chain[1], 1'b1, 7, -1);
+      return_walk(shard, used0, used1, chain[1], 1'b0, 12, -1);
       victim_rounds(shard, used0, used1, short_chain[1], 4, "victim choice after every walk");
 
       // A stored flow with a queued update and a duplicate, and a new flow
@@ -2794,7 +2989,7 @@ module fcl_tb;
       finish_test("axil");
     endtask
 
-    // Done flags polled until all are set, then every fail flag clear
+    // Done flags polled until all are set, then the fail flags
     task mbist_pass(input int start, output int done);
       logic [127:0] status;
       tap_instruction(IR_MBIST_STATUS);
@@ -2812,8 +3007,8 @@ module fcl_tb;
         end
       end
       mbist_status(88, status);
-      if (status[7:0] != 8'hFF || status[87:8] != '0) begin
-        fail($sformatf("MBIST status %h, expected every done flag and no fail flag", status[87:0]));
+      if (status[7:0] != 8'hFF || status[87:8] != expected_fail) begin
+        fail($sformatf("MBIST status %h, expected every done flag and fail flags %h", status[87:0], expected_fail));
       end
     endtask
 
@@ -3285,6 +3480,7 @@ module fcl_tb;
       dscp_events[d] = new();
     end
     reset_register_values(-1000000, -1000000);
+    stuck_settings();
 
     if (!hash_check()) begin
       fail($sformatf("model CRC-64 of 123456789 is %h, expected %h", byte_hash("123456789"), CHECK_VALUE));
