@@ -151,8 +151,13 @@ proc define_power_grid {} {
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
 
+  # The core straps stop at this halo. At the placement halo of 2 um on the
+  # south and north edges they ended 15 nm past the last rail below each
+  # tier, too short for its via, so that rail was fed only from the pin
+  # channels and read the worst drop (run s8, 4.35 mV on VSS at 47.52 um).
+  # Those edges take 1 um.
   define_pdn_grid -name sram -macro -cells $::macro_master -voltage_domains CORE \
-    -halo [lrepeat 4 $::macro_halo]
+    -halo [list $::macro_halo [expr {$::macro_halo / 2}] $::macro_halo [expr {$::macro_halo / 2}]]
   add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.6 -pitch 1.44 -offset 0.6
   add_pdn_connect -grid sram -layers {M4 M5}
   add_pdn_connect -grid sram -layers {M5 M6}
