@@ -10,6 +10,7 @@ read_timing_views {slow fast}
 set ::clock_tree_built 1
 read_constraints
 set_wire_parasitics
+set_dont_use_cells
 set block [ord::get_db_block]
 rename_nets_apart
 
