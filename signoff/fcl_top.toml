@@ -93,3 +93,36 @@ reason = "in the scan modes the tester drives both resets through the synchroniz
 scheme = "other"
 from = ["tap_trst_n"]
 reason = "the TAP reset clears the TAP registers asynchronously, as IEEE 1149.1 has it, and the TAP leaves reset only on later tck edges"
+
+[[crossing]]
+scheme = "other"
+from = ["test_si"]
+to = ["u_shard*.test_si"]
+modes = ["func", "mbist"]
+reason = "these modes hold test_se at 0 and drop the setup check into the shards' scan inputs, where every load is a scan flop's SI pin selected by test_se (make scan-input-check proves it at both levels), so no value on test_si reaches a register"
+
+# Structure of the final netlist
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a top chain passes from one clock tree to another, as the scan plan requires"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every AXI4-Lite response is OKAY (Ermine-FCL interface, section AXI4-Lite)"
+
+[[allow]]
+what = "unread_input"
+names = ["ing0_tkeep", "ing1_tkeep"]
+reason = "tkeep is all ones before the last beat and contiguous from bit 0 on it, so the parsers read only the bits that tell whether a header byte they use is present, and synthesis drops the others"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_arprot", "s_axil_awprot"]
+reason = "address bits 1:0 and the protection types are ignored (Ermine-FCL interface, section AXI4-Lite)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[4]", "s_axil_wdata[5]", "s_axil_wdata[6]", "s_axil_wdata[7]", "s_axil_wdata[8]", "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "every writable register field lies in bits 3:0, so only byte 0 of a write is stored"
