@@ -11,6 +11,33 @@ read_db $source
 if {$view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $abstract_dir/$level.lef
 
+  # Obstructions over the whole outline
+  # The bloated obstructions cover the bounding box of the level's own
+  # shapes, which moves with every run of the level (s7 to s8 by 0.12 um at
+  # the west edge). The top keeps the abstract that its floorplan read, so
+  # each layer is blocked over the die instead and the abstract stays the
+  # same from run to run.
+  lassign [ord::get_die_area] die_x0 die_y0 die_x1 die_y1
+  set die_rect [format "RECT  %g %g %g %g ;" $die_x0 $die_y0 $die_x1 $die_y1]
+  set text [open $abstract_dir/$level.lef]
+  set lines [split [read $text] \n]
+  close $text
+  set in_obs 0
+  set kept {}
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+    } elseif {$in_obs && [regexp {^(\s*)RECT\s} $line -> indent]} {
+      set line $indent$die_rect
+    }
+    lappend kept $line
+  }
+  set out [open $abstract_dir/$level.lef w]
+  puts -nonewline $out [join $kept \n]
+  close $out
+
 } else {
   # Constraints without driving cells
   # write_timing_model folds the input driving cell into every arc, which
