@@ -24,6 +24,8 @@ module fakeram_256x128
    reg    [BITS-1:0]        stuck;
 
    integer j;
+   integer k;
+   string  raw_path;
    string  path;
    string  target;
    integer bit_index;
@@ -32,15 +34,27 @@ module fakeram_256x128
    // +stuck_macro=u_shard3.u_sram7 +stuck_bit=77 holds that data bit at 1 in
    // every word of one macro. The path is read outside any named block, which
    // would add the block's name. A netlist flattens the shard into escaped
-   // names, which the simulators print with dots, so one suffix serves both.
+   // names, which the simulators print with dots. The sign-off command's
+   // gate-level runs also prefix each flattened level with u_ (u_u_shard0,
+   // u_u_sram3), so a doubled prefix is read as a single one.
    initial begin
       stuck = {BITS{1'b0}};
-      path = $sformatf("%m");
+      raw_path = $sformatf("%m");
+      path = "";
+      k = 0;
+      while (k < raw_path.len()) begin
+         if (k + 3 < raw_path.len() && raw_path.substr(k, k + 3) == "u_u_") begin
+            k = k + 2;
+         end else begin
+            path = {path, raw_path.substr(k, k)};
+            k = k + 1;
+         end
+      end
       if ($value$plusargs("stuck_macro=%s", target) && $value$plusargs("stuck_bit=%d", bit_index)) begin
          target = {".", target, ".u_macro"};
          if (path.len() >= target.len() && path.substr(path.len() - target.len(), path.len() - 1) == target) begin
             stuck[bit_index] = 1'b1;
-            $display("bit %0d stuck at 1 in %s", bit_index, path);
+            $display("bit %0d stuck at 1 in %s", bit_index, raw_path);
          end
       end
    end
