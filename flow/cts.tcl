@@ -470,7 +470,14 @@ if {[info exists shard_clock_segment]} {
 
   # AXI4-Lite tree
   # It comes in on its own port and reaches its flops far earlier than the
-  # core tree, so it is delayed to the core flops' mean arrival.
+  # core tree, so its leg of the clock mux is delayed to the core flops'
+  # mean arrival. The delay stands ahead of the mux, because in the scan
+  # modes clk drives the same tree through the mux's other leg, and a delay
+  # after the mux put the AXI4-Lite flops 315 ps after the core reference
+  # there (run t9, hold in scan_capture). The scan leg gets a delay of its
+  # own, aimed at the same mean with the mux-to-flop delay that the
+  # functional leg shows, since the flow's reading holds test_mode at 0 and
+  # times only that leg.
   sta::worst_slack_cmd max
   set core_mean [mean [clock_arrivals [flop_clock_pins] slow clk]]
   set axil_pins {}
@@ -479,12 +486,30 @@ if {[info exists shard_clock_segment]} {
       lappend axil_pins $pin
     }
   }
-  foreach iterm [[$block findNet $axil_clock_net] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set axil_root $iterm
+  # The legs are told apart by the clock that reaches them.
+  set mux_output [$block findNet $axil_clock_net]
+  set mux [[$mux_output getFirstOutput] getInst]
+  foreach iterm [$mux getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [lindex [sta_pins [list $iterm]] 0]
+    if {[clock_arrival $pin slow max axil_clk] ne ""} {
+      set functional_leg $iterm
+    } elseif {[clock_arrival $pin slow max clk] ne ""} {
+      set scan_leg $iterm
     }
   }
-  set axil_stages [delay_to_target $axil_root axil_clk $axil_pins $core_mean]
+  if {![info exists functional_leg] || ![info exists scan_leg]} {
+    utl::error FLW 170 "[$mux getName] has no input reached by axil_clk or no input reached by clk"
+  }
+  set axil_stages [delay_to_target $functional_leg axil_clk $axil_pins $core_mean]
+  set functional_pin [lindex [sta_pins [list $functional_leg]] 0]
+  set mux_to_flops [expr {[mean [clock_arrivals $axil_pins slow axil_clk]] -
+    [clock_arrival $functional_pin slow max axil_clk]}]
+  set scan_stages [delay_to_target $scan_leg clk [sta_pins [list $scan_leg]] \
+    [expr {$core_mean - $mux_to_flops}]]
+  set scan_leg_arrival [clock_arrival [lindex [sta_pins [list $scan_leg]] 0] slow max clk]
   detailed_placement {*}$placement_options
   estimate_parasitics -placement
   sta::worst_slack_cmd max
@@ -503,6 +528,8 @@ if {[info exists shard_clock_segment]} {
   set late [clock_arrivals $axil_pins slow axil_clk]
   puts $out [format "%-10s %6d %-28s %7d %10.1f %10.1f %10.1f" axil [llength $axil_pins] $axil_clock_net \
     $axil_stages [tcl::mathfunc::min {*}$late] [mean $late] [tcl::mathfunc::max {*}$late]]
+  puts $out [format "scan leg of the AXI4-Lite mux: %d delays, clk at the mux %.1f ps, %.1f ps from the mux to the flops" \
+    $scan_stages $scan_leg_arrival $mux_to_flops]
   puts $out [format "\n%-10s %12s %12s %14s" shard "pin SS (ps)" "pin FF (ps)" "flops SS (ps)"]
   foreach pin [block_clock_pins] {
     set arrival [clock_arrival $pin slow max]
