@@ -82,16 +82,16 @@ if {!$mode_named} {
 
 # Scan inputs
 # Thirty-two of the scan inputs feed the shards' test_si pins across the
-# die. Inside a shard each of them reaches only the SI pin of a scan flop
-# whose SE follows test_se, and at the top the shards' test_se pins follow
-# the port, so with test_se held at 0 no value on test_si reaches a register.
-# The timer cannot see that behind a shard's timing view, so in the
-# functional and MBIST modes the setup check into those pins is dropped and
-# the hold check stays. scripts/scan_input_check.tcl proves the structure on
-# the final databases of both levels. The scan modes time these paths at the
-# 10 ns scan clock.
+# die. Every load of a scan input, at the top and inside a shard, is the SI
+# pin of a scan flop whose SE follows test_se, so with test_se held at 0 no
+# value on test_si reaches a register. The timer cannot see that behind a
+# shard's timing view, nor at the SI pins of a flat netlist, whose setup
+# check ignores SE. In the functional and MBIST modes the setup check from
+# these ports is therefore dropped, and the hold check stays.
+# scripts/scan_input_check.tcl proves the structure on the final databases
+# of both levels. The scan modes time these paths at the 10 ns scan clock.
 if {$mode_named && $mode in {func mbist}} {
-  set_false_path -setup -from [get_ports test_si*] -to [get_pins u_shard*/test_si*]
+  set_false_path -setup -from [get_ports test_si*]
 }
 
 # Drivers and loads

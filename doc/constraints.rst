@@ -292,9 +292,12 @@ because a Liberty arc carries no mode. Inside a shard, each ``test_si`` pin
 reaches only the SI pin of a scan flop whose SE follows the shard's
 ``test_se``, and at the top each shard's ``test_se`` follows the port. With
 ``test_se`` held at 0, as in ``func`` and ``mbist``, every scan flop takes D
-and no value on ``test_si`` reaches a register. In those two modes the SDC
-drops the setup check from ``test_si`` to the shards' ``test_si`` pins; the
-hold check stays. The scan modes time the same paths against the 10 ns scan
+and no value on ``test_si`` reaches a register. The same holds for the top's
+own chains. In those two modes the SDC drops the setup check from the
+``test_si`` ports; the hold check stays. The exception names the ports and
+no pin, because flat timing of both netlists reaches the shards' SI pins,
+whose setup check in the Liberty ignores SE (run t9 read -551 ps there with
+an exception that ended at the shards' pins). The scan modes time the same paths against the 10 ns scan
 clock.
 
 The exception rests on the structure, and ``scripts/scan_input_check.tcl``
