@@ -208,5 +208,60 @@ commit.
      - 2,150,889 after the first iteration
      - 31,308
      - not judged
+   * - t9
+     - top
+     - ``8bf611f`` from the scanned database of t8, shard views of s8
+     - ``9_final``, GDS, ``signoff run``
+     - -16.1
+     - -0.077
+     - +0.9 FF
+     - 0
+     - 0 (router)
+     - 46,474 routed
+     - not judged
+   * - s9e
+     - shard
+     - ECO of the s8 database, ``28a68ff``
+     - ``9_final``
+     - -177.5
+     - -1.74
+     - -5.4 FF
+     - 0
+     - 0 (router)
+     - 31,308
+     - not judged
+   * - s9f
+     - shard
+     - ECO of the s8 database, ``4bf4ebd``, 4 threads
+     - stopped by the kernel for want of memory in detailed routing
+     - +15.2 before the route
+     - not read
+     - not read
+     - 0
+     - not read
+     - 31,308
+     - not judged
+   * - s10
+     - shard
+     - ``fd4c36c`` from the power grid on, synthesis and floorplan of s8
+     - ``9_final`` after the ECO stage, GDS, ``signoff run``
+     - -55.3
+     - -0.210
+     - +23.8 SS, +6.2 FF
+     - 0
+     - 0 (router)
+     - 31,308
+     - 52.2%
+   * - t10
+     - top
+     - ``fd4c36c`` tree stage on the scanned database of t8, own folder
+     - ``6_cts``
+     - not read
+     - not read
+     - -268 scan_capture, placement parasitics
+     - not run
+     - not run
+     - not read
+     - not judged
 
 Records of the runs that decided something are in the files beside this one.
