@@ -177,6 +177,13 @@ The macros block M1 to M4 only, so the M5 straps cross them and land on the
 horizontal M4 supply pins, which repeat every 0.768 with VDD and VSS
 alternating. The top reaches the M6 straps from its own M7.
 
+The core straps stop short of each macro. On the pin edges they keep 2 um,
+the placement halo, but on the south and north edges they stop 1 um from
+the macro. With 2 um there the straps ended 15 nm past the last rail below
+each tier, which then had no via and was fed only from the pin channels;
+that rail gave the worst drop of run s8 (0.621% on VSS), and run s10 with
+the shorter halo read 0.362%.
+
 Top
 ---
 
@@ -538,6 +545,7 @@ ignores clock latency, and the next are ingress inputs into late flops of
 the west column (-118 ps). Hold repair added 9,467 buffers and still left
 -49 ps at FF.
 
-The IR drop of either grid, the sign-off DRC deck on the via arrays, the
-scan chains, detailed routing and every figure with extracted parasitics
-have not been checked yet.
+The paragraphs above describe the tree and routing runs up to t6. Both
+levels have since been routed and signed off once in every mode; their
+figures, among them IR drop, DRC and the extracted timing, are in the run
+records of s8, s10 and t9.

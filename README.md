@@ -133,10 +133,10 @@ needs Debian's `rumur`.
 | `make test` | the CI checks, which `.ci/run` calls: lock, design, bench, coverage and mutants through `signoff`, the shard's flow to global placement, the top's synthesis, `signoff run --early` on both, and the floorplan check with its bad case |
 | `make signoff` | both levels from the RTL to GDS, `signoff run` on each, then the project's own checks on the final levels (`scripts/signoff.sh`) |
 | `make bench` | the testbench on the RTL through `signoff`, both levels |
-| `make LEVEL=fcl_shard final gds abstract` | the shard through routing to its final database, GDS and views (`place`, `cts`, `groute`, `route` stop earlier) |
+| `make LEVEL=fcl_shard final gds abstract` | the shard through routing and the ECO stage to its final database, GDS and views (`place`, `cts`, `groute`, `route`, `eco` stop earlier; `ECO_LEVELS` names the levels that take the ECO stage) |
 | `make LEVEL=fcl_top final gds views` | the top on the shard's final views, with the shard's GDS merged |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC, scan chains and TAP description of both levels in `build/handoff` |
-| `make LEVEL=... check-targets`, `make flat-sta clock-check reset-sim mbist-sim` | the project's own checks of the final levels, each with a `-bad` case that must fail |
+| `make LEVEL=... check-targets scan-input-check`, `make flat-sta clock-check reset-sim mbist-sim` | the project's own checks of the final levels, each with a `-bad` case that must fail |
 | `make LEVEL=fcl_shard scan scan-check scan-sim` | scan stage, chain check and shift simulation |
 | `make model` | Murphi models (outside CI) |
 | `make fill` | reference model fill test |
