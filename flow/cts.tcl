@@ -503,13 +503,13 @@ if {[info exists shard_clock_segment]} {
   if {![info exists functional_leg] || ![info exists scan_leg]} {
     utl::error FLW 170 "[$mux getName] has no input reached by axil_clk or no input reached by clk"
   }
+  set functional_pin [sta_pins [list $functional_leg]]
+  set scan_pin [sta_pins [list $scan_leg]]
   set axil_stages [delay_to_target $functional_leg axil_clk $axil_pins $core_mean]
-  set functional_pin [lindex [sta_pins [list $functional_leg]] 0]
   set mux_to_flops [expr {[mean [clock_arrivals $axil_pins slow axil_clk]] -
-    [clock_arrival $functional_pin slow max axil_clk]}]
-  set scan_stages [delay_to_target $scan_leg clk [sta_pins [list $scan_leg]] \
-    [expr {$core_mean - $mux_to_flops}]]
-  set scan_leg_arrival [clock_arrival [lindex [sta_pins [list $scan_leg]] 0] slow max clk]
+    [mean [clock_arrivals $functional_pin slow axil_clk]]}]
+  set scan_stages [delay_to_target $scan_leg clk $scan_pin [expr {$core_mean - $mux_to_flops}]]
+  set scan_leg_arrival [mean [clock_arrivals $scan_pin slow clk]]
   detailed_placement {*}$placement_options
   estimate_parasitics -placement
   sta::worst_slack_cmd max
