@@ -64,7 +64,7 @@ final netlist and parasitics the flat scripts read): the scan shift simulation p
 
 The shard's figures come from run s10 and those of the top from run t9
 (commits named above); the bench and CI figures from CI's run on a clean
-clone of `c3cdbff` (8 passed, 0 failed, 13.2 minutes, empty HOME); later commits change only documents.
+clone of `c3cdbff` (8 passed, 0 failed, 13.2 minutes, empty HOME) and again on `8f900e1` (8 passed, 0 failed, 14.5 minutes); later commits change only documents.
 
 ### Open items
 
