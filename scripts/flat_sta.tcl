@@ -79,8 +79,11 @@ if {[llength $unresolved] > 0} {
 
 # Parasitics
 # Each shard copy reads the shard's own file under its instance. A file
-# written from a flat layout whose names hold a slash has the divider |,
-# and the timer must read it with that divider.
+# written from a flat layout whose names hold a slash has the divider |. Read
+# with that divider, the timer finds none of those names (run t12: 27 nets
+# of the cells that the tree stage put into the kept clock mux module, whose
+# names begin u_axil_clock_mux/), so such a file is read from a copy with the
+# divider / and each slash of a name escaped, as the netlist has it.
 proc read_parasitics {file args} {
   set divider /
   set text [open $file]
@@ -90,10 +93,29 @@ proc read_parasitics {file args} {
     }
   }
   close $text
-  sta::set_path_divider $divider
+  if {$divider ne "/"} {
+    set copy $::report_dir/[file rootname [file tail $file]]_[incr ::parasitics_copies].spef
+    set in [open $file]
+    set out [open $copy w]
+    set body 0
+    while {[gets $in line] >= 0} {
+      if {[regexp {^\*DIVIDER\s} $line]} {
+        set line "*DIVIDER /"
+      } elseif {[regexp {^\*(NAME_MAP|PORTS|D_NET)} $line]} {
+        set body 1
+      }
+      if {$body} {
+        set line [string map [list / \\/ $divider /] $line]
+      }
+      puts $out $line
+    }
+    close $in
+    close $out
+    set file $copy
+  }
   read_spef {*}$args $file
-  sta::set_path_divider /
 }
+set parasitics_copies 0
 
 read_parasitics $top_dir/parasitics/$corner.spef
 foreach copy $shard_copies {
