@@ -1,5 +1,10 @@
 # Clock arrivals and the reports of the clock tree stages
 
+# The timer's pins for a list of the database's instance pins
+proc sta_pins {iterms} {
+  return [lmap iterm $iterms {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+}
+
 # Clock arrival at a clock pin
 # The rising edge's early (min) or late (max) arrival in ps of one clock at
 # one corner, derates included, read from the timer's path tags. Empty where

@@ -40,10 +40,6 @@ proc driver_pin {net} {
   return ""
 }
 
-proc sta_pins {iterms} {
-  return [lmap iterm $iterms {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
-}
-
 proc mean_arrival {pins corner} {
   return [mean [clock_arrivals $pins $corner clk]]
 }

@@ -5,7 +5,31 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/clock.tcl
 source [file dirname [info script]]/nets.tcl
 
-read_db $build/8_route.odb
+# Hold of the port paths in the named modes that the level lists, each in a
+# session of its own ahead of this one (flow/eco_hold.tcl). Their buffers
+# have no wires yet, and the nets that they cut keep wires to pins that
+# left them: those wires go before the extraction.
+set input $build/8_route.odb
+set cut {}
+foreach mode $eco_hold_modes {
+  exec -ignorestderr env ECO_HOLD_MODE=$mode ECO_HOLD_INPUT=$input \
+    openroad -no_init -no_splash -threads $::env(THREADS) -exit \
+    -log $build/logs/8_eco_hold_$mode.log $flow_dir/eco_hold.tcl >@ stdout
+  set input $build/tmp/8_eco_hold_$mode.odb
+  set in [open $build/tmp/8_eco_hold_nets_$mode.txt]
+  lappend cut {*}[split [string trim [read $in]] \n]
+  close $in
+}
+read_db $input
+foreach name [lsort -unique $cut] {
+  set wire [[[ord::get_db_block] findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+if {[llength $eco_hold_modes] > 0} {
+  utl::info FLW 168 "[llength [lsort -unique $cut]] nets cut by hold buffers lose their wires"
+}
 read_timing_views {slow fast}
 set ::clock_tree_built 1
 read_constraints
@@ -26,15 +50,13 @@ read_spef -corner fast $build/tmp/8_eco_before.spef
 report_corner_slacks $build/reports/8_eco_before.rpt
 
 # Cells before the repair
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+set before [cell_states]
 
 # Clock pins over the slew limit
 # Sign-off reads the 60 ps limit on clock slew at TT, which this stage does
 # not load. The leaf buffer of every sink that reaches eco_clock_slew at SS
-# takes the next size in the tree's buffer list.
+# takes the next size in the tree's buffer list, or, where it is the largest
+# already, its net is split below.
 set clock_drivers [dict create]
 foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max] < $eco_clock_slew} {
@@ -47,17 +69,144 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 set resized_clock 0
+set split_nets {}
 dict for {name net} $clock_drivers {
   set master [[[$block findInst $name] getMaster] getName]
   set size [lsearch -exact $cts_buffers $master]
-  if {$size < 0 || $size == [llength $cts_buffers] - 1} {
-    utl::warn FLW 163 "clock net $net: its driver $name ($master) has no larger size in the tree's list"
+  if {$size == [llength $cts_buffers] - 1} {
+    lappend split_nets $net
+    continue
+  }
+  if {$size < 0} {
+    utl::warn FLW 163 "clock net $net: its driver $name ($master) is not in the tree's list"
     continue
   }
   replace_cell $name [lindex $cts_buffers [expr {$size + 1}]]
   incr resized_clock
 }
 utl::info FLW 164 "$resized_clock clock buffers resized for clock slew"
+
+# Sinks of a net in groups by position
+# The sinks, sorted west to east, are taken in turn into a group until its
+# box would grow beyond span um in half perimeter. Each group is
+# {x y iterms} with the box's centre.
+proc sink_groups {iterms span} {
+  set items {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] - x y
+    lappend items [list [um $x] [um $y] $iterm]
+  }
+  set groups {}
+  set members {}
+  foreach item [lsort -real -index 0 $items] {
+    lassign $item x y iterm
+    if {[llength $members] > 0} {
+      set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+      lassign $box nx0 ny0 nx1 ny1
+      if {($nx1 - $nx0) + ($ny1 - $ny0) > $span} {
+        lappend groups [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $members]
+        set members {}
+      }
+    }
+    if {[llength $members] == 0} {
+      lassign [list $x $y $x $y] x0 y0 x1 y1
+    } else {
+      lassign $box x0 y0 x1 y1
+    }
+    lappend members $iterm
+  }
+  if {[llength $members] > 0} {
+    lappend groups [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $members]
+  }
+  return $groups
+}
+
+# Clock nets that a larger driver does not mend
+# Where a leaf's driver is already the largest buffer of the tree's list,
+# the wire to sinks spread far apart sets the slow edge (run t12: the TAP's
+# leaves span up to 160 um, 203 ps at TT on u_tap.dr_shift[6]). The sinks
+# of such a net are split by position into groups, and the groups are
+# chained from the driver outward: a buffer at the centre of the nearest
+# group takes every sink, then one at the next group's centre takes the
+# sinks that remain, and so on, so that no wire runs further than from one
+# group to the next. Sinks that form one group far from the driver get one
+# buffer at their centre. The hold repair below allows for the stages that the
+# farther groups gain.
+set split_buffers 0
+foreach name $split_nets {
+  set net [$block findNet $name]
+  set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set groups [sink_groups $sinks $eco_clock_group_span]
+  lassign [[driver $net] getAvgXY] - dx dy
+  set ranked {}
+  foreach group $groups {
+    lassign $group x y
+    lappend ranked [list [expr {abs($x - [um $dx]) + abs($y - [um $dy])}] $group]
+  }
+  if {[llength $groups] == 1 && [lindex $ranked 0 0] < $eco_clock_group_span / 2} {
+    utl::warn FLW 165 "clock net $name: its sinks lie within $eco_clock_group_span um of its driver, no split"
+    continue
+  }
+  set remaining $sinks
+  set feed $name
+  foreach entry [lsort -real -index 0 $ranked] {
+    lassign [lindex $entry 1] x y members
+    set buffer eco_clock_split_$split_buffers
+    insert_buffer -buffer_cell [lindex $cts_buffers end] -net $feed -load_pins [sta_pins $remaining] \
+      -location [list [format %.3f $x] [format %.3f $y]] -buffer_name $buffer -net_name ${buffer}_net
+    set remaining [lmap iterm $remaining {expr {$iterm in $members ? [continue] : $iterm}}]
+    set feed ${buffer}_net
+    incr split_buffers
+  }
+}
+utl::info FLW 166 "[llength $split_nets] clock nets split by $split_buffers buffers"
+
+# Data nets slowed by their wire
+# The repair below times a net by its estimated wire when it buffers it, so
+# a net whose routed wire is slower than the estimate keeps its edge (run
+# s12: net9816 across the shard, 377 ps at the far sink at SS against the
+# 320 ps limit, untouched by the repair). Each net with a sink at
+# eco_net_slew ps or more in the extraction gets a buffer midway between
+# its driver and the centre of its sinks, driving every sink.
+set slow_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set iterm [driver $net]
+  if {$iterm eq "" || [[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  foreach sink [$net getITerms] {
+    if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
+      set pin [sta::find_pin "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+      if {$pin ni {"" NULL} && ![sta::is_clock $pin] && [get_property $pin slew_max] >= $eco_net_slew} {
+        dict set slow_nets [$net getName] $iterm
+        break
+      }
+    }
+  }
+}
+set net_buffers 0
+dict for {name iterm} $slow_nets {
+  set net [$block findNet $name]
+  set sinks [lmap sink [$net getITerms] {expr {[$sink isInputSignal] ? $sink : [continue]}}]
+  lassign [$iterm getAvgXY] - dx dy
+  set sx 0.0
+  set sy 0.0
+  foreach sink $sinks {
+    lassign [$sink getAvgXY] - x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set x [expr {([um $dx] + [um $sx] / [llength $sinks]) / 2}]
+  set y [expr {([um $dy] + [um $sy] / [llength $sinks]) / 2}]
+  set buffer eco_net_buffer_$net_buffers
+  insert_buffer -buffer_cell $eco_net_buffer -net $name -load_pins [sta_pins $sinks] \
+    -location [list [format %.3f $x] [format %.3f $y]] -buffer_name $buffer -net_name ${buffer}_net
+  incr net_buffers
+}
+utl::info FLW 167 "$net_buffers buffers on nets slowed by their wire: [dict keys $slow_nets]"
 
 # Repair
 # The global router has no state after read_db, so the first call routes
@@ -71,23 +220,8 @@ with_case_ports_free { repair_design -slew_margin $eco_slew_margin }
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 
-# Legalization moves only new and resized cells: every cell that the
-# repair left as it was is locked around it.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
-      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement {*}$placement_options
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set changed [expr {[llength [$block getInsts]] - [llength $locked]}]
-utl::info FLW 160 "[llength $locked] cells kept in place, $changed new, resized or fixed"
+# Legalization moves only new and resized cells
+legalize_changed $before
 
 # New detailed route
 # Every signal wire goes, and the router draws the whole level again from

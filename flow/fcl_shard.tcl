@@ -125,6 +125,16 @@ set eco_setup_margin 15
 # TT, against the 60 ps limit there (run s10: 71.6 ps at SS for 61.9 at TT
 # on u_lookup.read_row[337], 64.6 for 59.1 on u_kickout.path_bucket[10][7]).
 set eco_clock_slew 64.0
+# A clock net whose leaf driver is the largest of the tree's list is split
+# into groups of sinks that span at most this many um in half perimeter.
+set eco_clock_group_span 40.0
+# Data nets with a sink at this slew or more at SS, against the 320 ps
+# limit, get a buffer midway along their wire.
+set eco_net_slew 300.0
+set eco_net_buffer BUFx6f_ASAP7_75t_R
+# The shard's ports are timed alike in every mode, so no named mode needs a
+# hold session of its own ahead of the ECO.
+set eco_hold_modes {}
 
 # Detailed routing
 set route_iterations 64

@@ -150,6 +150,19 @@ set setup_margin 40
 set eco_slew_margin 10
 set eco_setup_margin 10
 set eco_clock_slew 64.0
+# A clock net whose leaf driver is the largest of the tree's list is split
+# into groups of sinks that span at most this many um in half perimeter.
+set eco_clock_group_span 40.0
+# Data nets with a sink at this slew or more at SS, against the 320 ps
+# limit, get a buffer midway along their wire.
+set eco_net_slew 300.0
+set eco_net_buffer BUFx6f_ASAP7_75t_R
+# Port paths get hold buffers in the scan modes, where the tester drives
+# every input against clk (flow/eco_hold.tcl). scan_shift holds test_se at 1
+# but has the same port paths to the D pins; sign-off reads both.
+set eco_hold_modes {scan_capture}
+set eco_hold_rounds 24
+set eco_hold_buffer BUFx2_ASAP7_75t_R
 
 # Detailed routing
 set route_iterations 64

@@ -15,3 +15,32 @@ proc rename_nets_apart {} {
   }
   utl::info FLW 150 "$renamed nets renamed apart from instances"
 }
+
+# Place and master of every cell, to tell the cells that a repair changes
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $states
+}
+
+# Legalization of the new and changed cells only: every cell that stands as
+# it stood in before is locked around the detailed placement.
+proc legalize_changed {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement {*}$::placement_options
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set changed [expr {[llength [[ord::get_db_block] getInsts]] - [llength $locked]}]
+  utl::info FLW 160 "[llength $locked] cells kept in place, $changed new, resized or fixed"
+}

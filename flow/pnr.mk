@@ -84,15 +84,16 @@ $(BUILD)/8_route.odb: $(STAMP_DIR)/8_route.sha256
 # ECO on the routed database
 # Levels listed in ECO_LEVELS go through the ECO stage, and their final
 # stage reads its database. The shard's first sign-off run (s8) left slew
-# and setup misses that only extracted parasitics show.
-ECO_LEVELS ?= fcl_shard
+# and setup misses that only extracted parasitics show, and the top's (t12)
+# clock slew on the TAP's leaves and hold on port paths in the scan modes.
+ECO_LEVELS ?= fcl_shard fcl_top
 ROUTED_STAGE := $(if $(filter $(LEVEL),$(ECO_LEVELS)),8_eco,8_route)
 export ROUTED_STAGE
 
 .PHONY: eco
 eco: $(BUILD)/8_eco.odb
 
-$(STAMP_DIR)/8_eco.sha256: $(BUILD)/8_route.odb $(SDC_FILES) flow/eco.tcl flow/nets.tcl flow/clock.tcl $(PNR_COMMON) FORCE
+$(STAMP_DIR)/8_eco.sha256: $(BUILD)/8_route.odb $(SDC_FILES) flow/eco.tcl flow/eco_hold.tcl flow/nets.tcl flow/clock.tcl $(PNR_COMMON) FORCE
 	$(write_stamp)
 
 $(BUILD)/8_eco.odb: $(STAMP_DIR)/8_eco.sha256
