@@ -87,11 +87,14 @@ if {!$mode_named} {
 # value on test_si reaches a register. The timer cannot see that behind a
 # shard's timing view, nor at the SI pins of a flat netlist, whose setup
 # check ignores SE. In the functional and MBIST modes the setup check from
-# these ports is therefore dropped, and the hold check stays.
+# these ports therefore gives way to a bound of the 10 ns scan period, at
+# which the scan modes time them; the hold check stays. A bound, rather than
+# no setup check, because chain 35 begins at an AXI4-Lite register, so that
+# one of these paths crosses from clk to axil_clk.
 # scripts/scan_input_check.tcl proves the structure on the final databases
-# of both levels. The scan modes time these paths at the 10 ns scan clock.
+# of both levels.
 if {$mode_named && $mode in {func mbist}} {
-  set_false_path -setup -from [get_ports test_si*]
+  set_max_delay -ignore_clock_latency 10000 -from [get_ports test_si*]
 }
 
 # Drivers and loads
