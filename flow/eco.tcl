@@ -209,13 +209,6 @@ dict for {name iterm} $slow_nets {
 utl::info FLW 167 "$net_buffers buffers on nets slowed by their wire: [dict keys $slow_nets]"
 
 # Repair
-# The global router has no state after read_db, so the first call routes
-# every net again and the later one reroutes the nets that the repair
-# touched. It takes the layer adjustments of the global route stage: the
-# shard's ECO of run s10 routed without them, and its new route lost the
-# repair's 46 ps and 25 ps more (-30.9 ps before the ECO, -55.3 ps after).
-set_routing_adjustments
-global_route -start_incremental
 with_case_ports_free { repair_design -slew_margin $eco_slew_margin }
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
@@ -223,15 +216,23 @@ repair_timing -hold -hold_margin $hold_margin
 # Legalization moves only new and resized cells
 legalize_changed $before
 
-# New detailed route
-# Every signal wire goes, and the router draws the whole level again from
-# the new guides. Keeping the wires of the nets that the repair left alone
-# does not work with this router: it reroutes every net that has a guide
-# and takes the kept wires as obstacles, and both tries ended at iteration
-# 0 with about two million violations (run s8e, and run s11 with every
-# unchanged cell locked and 297 nets cleared, which then crashed in the
-# router's connectivity check).
-global_route -end_incremental -congestion_report_file $build/reports/8_eco_congestion.rpt
+# New global and detailed route
+# Every net gets new guides, with the layer adjustments of the global route
+# stage (the shard's ECO of run s10 routed without them, and its new route
+# lost the repair's 46 ps and 25 ps more). An incremental global route does
+# not serve: after read_db it starts from the guides in the database and
+# reroutes only the nets changed after its start, so nets made before it,
+# by the passes above or by a hold session, kept no guide and no wire (run
+# s14: 3 of the 22 nets of buffers on slow nets unrouted, with no routing
+# violation reported). Every signal wire goes, and the router draws the
+# whole level again. Keeping the wires of the nets that the repair left
+# alone does not work with this router: it reroutes every net that has a
+# guide and takes the kept wires as obstacles, and both tries ended at
+# iteration 0 with about two million violations (run s8e, and run s11 with
+# every unchanged cell locked and 297 nets cleared, which then crashed in
+# the router's connectivity check).
+set_routing_adjustments
+global_route -congestion_report_file $build/reports/8_eco_congestion.rpt
 set cleared 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -247,11 +248,13 @@ utl::info FLW 162 "$cleared signal nets cleared for the new detailed route"
 detailed_route -output_drc $build/reports/8_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 set violations [route_violations $build/reports/8_eco_drc.rpt]
+set unrouted [unrouted_nets]
 set out [open $build/reports/8_eco.rpt w]
 puts $out "detailed routing violations after the ECO: $violations"
+puts $out "signal nets of two or more pins without a wire: [llength $unrouted] [lrange $unrouted 0 19]"
 close $out
-if {$violations > 0} {
+if {$violations > 0 || [llength $unrouted] > 0} {
   write_db $build/8_eco_violations.odb
-  utl::error FLW 161 "the ECO route leaves $violations violations, see $build/reports/8_eco_drc.rpt"
+  utl::error FLW 161 "the ECO route leaves $violations violations and [llength $unrouted] unrouted nets, see $build/reports/8_eco.rpt"
 }
 write_stage 8_eco

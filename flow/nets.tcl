@@ -44,3 +44,17 @@ proc legalize_changed {before} {
   set changed [expr {[llength [[ord::get_db_block] getInsts]] - [llength $locked]}]
   utl::info FLW 160 "[llength $locked] cells kept in place, $changed new, resized or fixed"
 }
+
+# Signal nets of two or more pins that have no wire
+proc unrouted_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
