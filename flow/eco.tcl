@@ -121,43 +121,59 @@ proc sink_groups {iterms span} {
   return $groups
 }
 
-# Clock nets that a larger driver does not mend
-# Where a leaf's driver is already the largest buffer of the tree's list,
-# the wire to sinks spread far apart sets the slow edge (run t12: the TAP's
-# leaves span up to 160 um, 203 ps at TT on u_tap.dr_shift[6]). The sinks
-# of such a net are split by position into groups, and the groups are
-# chained from the driver outward: a buffer at the centre of the nearest
-# group takes every sink, then one at the next group's centre takes the
-# sinks that remain, and so on, so that no wire runs further than from one
-# group to the next. Sinks that form one group far from the driver get one
-# buffer at their centre. The hold repair below allows for the stages that the
-# farther groups gain.
-set split_buffers 0
-foreach name $split_nets {
-  set net [$block findNet $name]
+# Chain of buffers over a net's sinks
+# The sinks of the net are split by position into groups within span um,
+# and the groups are chained from the driver outward: a buffer of master
+# cell at the centre of the nearest group takes every sink, then one at the
+# next group's centre takes the sinks that remain, and so on, so that no
+# wire runs further than from one group to the next. Sinks that form one
+# group far from the driver get one buffer at their centre; one group close
+# to the driver gets none. Returns the number of buffers.
+proc chain_sinks {name span cell prefix} {
+  set net [[ord::get_db_block] findNet $name]
   set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  set groups [sink_groups $sinks $eco_clock_group_span]
+  set groups [sink_groups $sinks $span]
   lassign [[driver $net] getAvgXY] - dx dy
   set ranked {}
   foreach group $groups {
     lassign $group x y
     lappend ranked [list [expr {abs($x - [um $dx]) + abs($y - [um $dy])}] $group]
   }
-  if {[llength $groups] == 1 && [lindex $ranked 0 0] < $eco_clock_group_span / 2} {
-    utl::warn FLW 165 "clock net $name: its sinks lie within $eco_clock_group_span um of its driver, no split"
-    continue
+  if {[llength $groups] == 1 && [lindex $ranked 0 0] < $span / 2} {
+    return 0
   }
   set remaining $sinks
   set feed $name
+  set count 0
   foreach entry [lsort -real -index 0 $ranked] {
     lassign [lindex $entry 1] x y members
-    set buffer eco_clock_split_$split_buffers
-    insert_buffer -buffer_cell [lindex $cts_buffers end] -net $feed -load_pins [sta_pins $remaining] \
+    set buffer ${prefix}_$::chain_buffers
+    insert_buffer -buffer_cell $cell -net $feed -load_pins [sta_pins $remaining] \
       -location [list [format %.3f $x] [format %.3f $y]] -buffer_name $buffer -net_name ${buffer}_net
     set remaining [lmap iterm $remaining {expr {$iterm in $members ? [continue] : $iterm}}]
-    set feed ${buffer}_net
-    incr split_buffers
+    # The timer appends a number to the names given, so the next link
+    # of the chain is found by the sinks that moved.
+    set feed [[[lindex $members 0] getNet] getName]
+    incr ::chain_buffers
+    incr count
   }
+  return $count
+}
+set chain_buffers 0
+
+# Clock nets that a larger driver does not mend
+# Where a leaf's driver is already the largest buffer of the tree's list,
+# the wire to sinks spread far apart sets the slow edge (run t12: the TAP's
+# leaves span up to 160 um, 203 ps at TT on u_tap.dr_shift[6]). The sinks
+# of such a net get a chain of the largest buffers. The hold repair below
+# allows for the stages that the farther groups gain.
+set split_buffers 0
+foreach name $split_nets {
+  set added [chain_sinks $name $eco_clock_group_span [lindex $cts_buffers end] eco_clock_split]
+  if {$added == 0} {
+    utl::warn FLW 165 "clock net $name: its sinks lie within $eco_clock_group_span um of its driver, no split"
+  }
+  incr split_buffers $added
 }
 utl::info FLW 166 "[llength $split_nets] clock nets split by $split_buffers buffers"
 
@@ -166,9 +182,12 @@ utl::info FLW 166 "[llength $split_nets] clock nets split by $split_buffers buff
 # a net whose routed wire is slower than the estimate keeps its edge (run
 # s12: net9816 across the shard, 377 ps at the far sink at SS against the
 # 320 ps limit, untouched by the repair). Each net with a sink at
-# eco_net_slew ps or more in the extraction gets a buffer midway between
-# its driver and the centre of its sinks, driving every sink.
-set slow_nets [dict create]
+# eco_net_slew ps or more in the extraction gets a chain of buffers over its
+# sinks in groups within eco_net_group_span um. One buffer midway between
+# the driver and the centre of the sinks did not serve: run s15 buffered 22
+# nets so, and 8 pins stayed over the limit, worst 373 ps at _52362_/B1,
+# whose buffer drove sinks 100 um apart.
+set slow_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
     continue
@@ -181,32 +200,21 @@ foreach net [$block getNets] {
     if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
       set pin [sta::find_pin "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
       if {$pin ni {"" NULL} && ![sta::is_clock $pin] && [get_property $pin slew_max] >= $eco_net_slew} {
-        dict set slow_nets [$net getName] $iterm
+        lappend slow_nets [$net getName]
         break
       }
     }
   }
 }
 set net_buffers 0
-dict for {name iterm} $slow_nets {
-  set net [$block findNet $name]
-  set sinks [lmap sink [$net getITerms] {expr {[$sink isInputSignal] ? $sink : [continue]}}]
-  lassign [$iterm getAvgXY] - dx dy
-  set sx 0.0
-  set sy 0.0
-  foreach sink $sinks {
-    lassign [$sink getAvgXY] - x y
-    set sx [expr {$sx + $x}]
-    set sy [expr {$sy + $y}]
+foreach name $slow_nets {
+  set added [chain_sinks $name $eco_net_group_span $eco_net_buffer eco_net_buffer]
+  if {$added == 0} {
+    utl::warn FLW 169 "net $name: its sinks lie within $eco_net_group_span um of its driver, no buffer"
   }
-  set x [expr {([um $dx] + [um $sx] / [llength $sinks]) / 2}]
-  set y [expr {([um $dy] + [um $sy] / [llength $sinks]) / 2}]
-  set buffer eco_net_buffer_$net_buffers
-  insert_buffer -buffer_cell $eco_net_buffer -net $name -load_pins [sta_pins $sinks] \
-    -location [list [format %.3f $x] [format %.3f $y]] -buffer_name $buffer -net_name ${buffer}_net
-  incr net_buffers
+  incr net_buffers $added
 }
-utl::info FLW 167 "$net_buffers buffers on nets slowed by their wire: [dict keys $slow_nets]"
+utl::info FLW 167 "$net_buffers buffers on [llength $slow_nets] nets slowed by their wire: $slow_nets"
 
 # Repair
 with_case_ports_free { repair_design -slew_margin $eco_slew_margin }
