@@ -1,5 +1,7 @@
 # ECO on the routed database: repair on extracted parasitics, then a new
-# detailed route
+# detailed route. The stage is ECO_STAGE (8_eco unless named) and reads the
+# database of stage ECO_INPUT (8_route unless named), so that a level can
+# take a second round on the first one's route.
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/clock.tcl
@@ -9,14 +11,15 @@ source [file dirname [info script]]/nets.tcl
 # session of its own ahead of this one (flow/eco_hold.tcl). Their buffers
 # have no wires yet, and the nets that they cut keep wires to pins that
 # left them: those wires go before the extraction.
-set input $build/8_route.odb
+set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "8_eco"}]
+set input $build/[expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "8_route"}].odb
 set cut {}
 foreach mode $eco_hold_modes {
-  exec -ignorestderr env ECO_HOLD_MODE=$mode ECO_HOLD_INPUT=$input \
+  exec -ignorestderr env ECO_HOLD_MODE=$mode ECO_HOLD_INPUT=$input ECO_STAGE=$stage \
     openroad -no_init -no_splash -threads $::env(THREADS) -exit \
-    -log $build/logs/8_eco_hold_$mode.log $flow_dir/eco_hold.tcl >@ stdout
-  set input $build/tmp/8_eco_hold_$mode.odb
-  set in [open $build/tmp/8_eco_hold_nets_$mode.txt]
+    -log $build/logs/${stage}_hold_$mode.log $flow_dir/eco_hold.tcl >@ stdout
+  set input $build/tmp/${stage}_hold_$mode.odb
+  set in [open $build/tmp/${stage}_hold_nets_$mode.txt]
   lappend cut {*}[split [string trim [read $in]] \n]
   close $in
 }
@@ -44,10 +47,10 @@ rename_nets_apart
 file mkdir $build/tmp
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/tmp/8_eco_before.spef
-read_spef -corner slow $build/tmp/8_eco_before.spef
-read_spef -corner fast $build/tmp/8_eco_before.spef
-report_corner_slacks $build/reports/8_eco_before.rpt
+write_spef $build/tmp/${stage}_before.spef
+read_spef -corner slow $build/tmp/${stage}_before.spef
+read_spef -corner fast $build/tmp/${stage}_before.spef
+report_corner_slacks $build/reports/${stage}_before.rpt
 
 # Cells before the repair
 set before [cell_states]
@@ -182,12 +185,13 @@ utl::info FLW 166 "[llength $split_nets] clock nets split by $split_buffers buff
 # a net whose routed wire is slower than the estimate keeps its edge (run
 # s12: net9816 across the shard, 377 ps at the far sink at SS against the
 # 320 ps limit, untouched by the repair). Each net with a sink at
-# eco_net_slew ps or more in the extraction gets a chain of buffers over its
-# sinks in groups within eco_net_group_span um. One buffer midway between
-# the driver and the centre of the sinks did not serve: run s15 buffered 22
-# nets so, and 8 pins stayed over the limit, worst 373 ps at _52362_/B1,
-# whose buffer drove sinks 100 um apart.
-set slow_nets {}
+# eco_net_slew ps or more in the extraction gets a buffer midway between
+# its driver and the centre of its sinks, driving every sink. This left 8
+# pins over the limit in run s15 (worst 373 ps at _52362_/B1, whose buffer
+# drove sinks 100 um apart). A chain of buffers over groups of the sinks, as
+# for the clock leaves, from 270 ps, was tried in run s16 and missed setup
+# by 95.5 ps, so it is not kept.
+set slow_nets [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
     continue
@@ -200,21 +204,32 @@ foreach net [$block getNets] {
     if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
       set pin [sta::find_pin "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
       if {$pin ni {"" NULL} && ![sta::is_clock $pin] && [get_property $pin slew_max] >= $eco_net_slew} {
-        lappend slow_nets [$net getName]
+        dict set slow_nets [$net getName] $iterm
         break
       }
     }
   }
 }
 set net_buffers 0
-foreach name $slow_nets {
-  set added [chain_sinks $name $eco_net_group_span $eco_net_buffer eco_net_buffer]
-  if {$added == 0} {
-    utl::warn FLW 169 "net $name: its sinks lie within $eco_net_group_span um of its driver, no buffer"
+dict for {name iterm} $slow_nets {
+  set net [$block findNet $name]
+  set sinks [lmap sink [$net getITerms] {expr {[$sink isInputSignal] ? $sink : [continue]}}]
+  lassign [$iterm getAvgXY] - dx dy
+  set sx 0.0
+  set sy 0.0
+  foreach sink $sinks {
+    lassign [$sink getAvgXY] - x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
   }
-  incr net_buffers $added
+  set x [expr {([um $dx] + [um $sx] / [llength $sinks]) / 2}]
+  set y [expr {([um $dy] + [um $sy] / [llength $sinks]) / 2}]
+  set buffer eco_net_buffer_$net_buffers
+  insert_buffer -buffer_cell $eco_net_buffer -net $name -load_pins [sta_pins $sinks] \
+    -location [list [format %.3f $x] [format %.3f $y]] -buffer_name $buffer -net_name ${buffer}_net
+  incr net_buffers
 }
-utl::info FLW 167 "$net_buffers buffers on [llength $slow_nets] nets slowed by their wire: $slow_nets"
+utl::info FLW 167 "$net_buffers buffers on nets slowed by their wire: [dict keys $slow_nets]"
 
 # Repair
 with_case_ports_free { repair_design -slew_margin $eco_slew_margin }
@@ -240,7 +255,7 @@ legalize_changed $before
 # every unchanged cell locked and 297 nets cleared, which then crashed in
 # the router's connectivity check).
 set_routing_adjustments
-global_route -congestion_report_file $build/reports/8_eco_congestion.rpt
+global_route -congestion_report_file $build/reports/${stage}_congestion.rpt
 set cleared 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -253,16 +268,16 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 162 "$cleared signal nets cleared for the new detailed route"
-detailed_route -output_drc $build/reports/8_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+detailed_route -output_drc $build/reports/${stage}_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
-set violations [route_violations $build/reports/8_eco_drc.rpt]
+set violations [route_violations $build/reports/${stage}_drc.rpt]
 set unrouted [unrouted_nets]
-set out [open $build/reports/8_eco.rpt w]
+set out [open $build/reports/$stage.rpt w]
 puts $out "detailed routing violations after the ECO: $violations"
 puts $out "signal nets of two or more pins without a wire: [llength $unrouted] [lrange $unrouted 0 19]"
 close $out
 if {$violations > 0 || [llength $unrouted] > 0} {
-  write_db $build/8_eco_violations.odb
-  utl::error FLW 161 "the ECO route leaves $violations violations and [llength $unrouted] unrouted nets, see $build/reports/8_eco.rpt"
+  write_db $build/${stage}_violations.odb
+  utl::error FLW 161 "the ECO route leaves $violations violations and [llength $unrouted] unrouted nets, see $build/reports/$stage.rpt"
 }
-write_stage 8_eco
+write_stage $stage

@@ -18,6 +18,7 @@ source [file dirname [info script]]/clock.tcl
 source [file dirname [info script]]/nets.tcl
 
 set mode $::env(ECO_HOLD_MODE)
+set stage $::env(ECO_STAGE)
 read_db $::env(ECO_HOLD_INPUT)
 read_timing_views {slow fast}
 set ::clock_tree_built 1
@@ -34,9 +35,9 @@ rename_nets_apart
 file mkdir $build/tmp
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/tmp/8_eco_hold_$mode.spef
-read_spef -corner slow $build/tmp/8_eco_hold_$mode.spef
-read_spef -corner fast $build/tmp/8_eco_hold_$mode.spef
+write_spef $build/tmp/${stage}_hold_$mode.spef
+read_spef -corner slow $build/tmp/${stage}_hold_$mode.spef
+read_spef -corner fast $build/tmp/${stage}_hold_$mode.spef
 
 set before [cell_states]
 
@@ -65,7 +66,7 @@ proc port_hold_misses {margin} {
 
 set touched {}
 set inserted 0
-set report [open $build/reports/8_eco_hold_$mode.rpt w]
+set report [open $build/reports/${stage}_hold_$mode.rpt w]
 for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
   set misses [port_hold_misses $hold_margin]
   puts $report "round $round: [llength $misses] port paths under $hold_margin ps"
@@ -92,12 +93,12 @@ set left [port_hold_misses $hold_margin]
 puts $report "after [expr {$round - 1}] rounds: $inserted buffers, [llength $left] port paths under $hold_margin ps"
 close $report
 if {[llength $left] > 0} {
-  utl::error FLW 171 "[llength $left] port paths stay under the hold margin in $mode, see $build/reports/8_eco_hold_$mode.rpt"
+  utl::error FLW 171 "[llength $left] port paths stay under the hold margin in $mode, see $build/reports/${stage}_hold_$mode.rpt"
 }
 utl::info FLW 170 "$inserted hold buffers on port paths in $mode"
 
 legalize_changed $before
-set out [open $build/tmp/8_eco_hold_nets_$mode.txt w]
+set out [open $build/tmp/${stage}_hold_nets_$mode.txt w]
 puts $out [join $touched \n]
 close $out
-write_db $build/tmp/8_eco_hold_$mode.odb
+write_db $build/tmp/${stage}_hold_$mode.odb

@@ -129,11 +129,8 @@ set eco_clock_slew 64.0
 # into groups of sinks that span at most this many um in half perimeter.
 set eco_clock_group_span 40.0
 # Data nets with a sink at this slew or more at SS, against the 320 ps
-# limit, get a chain of buffers over groups of their sinks within the span.
-# The route that follows the ECO changes every wire, so nets somewhat under
-# the limit are taken too.
-set eco_net_slew 270.0
-set eco_net_group_span 40.0
+# limit, get a buffer midway along their wire.
+set eco_net_slew 300.0
 set eco_net_buffer BUFx6f_ASAP7_75t_R
 # The shard's ports are timed alike in every mode, so no named mode needs a
 # hold session of its own ahead of the ECO.

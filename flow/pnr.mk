@@ -87,7 +87,12 @@ $(BUILD)/8_route.odb: $(STAMP_DIR)/8_route.sha256
 # and setup misses that only extracted parasitics show, and the top's (t12)
 # clock slew on the TAP's leaves and hold on port paths in the scan modes.
 ECO_LEVELS ?= fcl_shard fcl_top
-ROUTED_STAGE := $(if $(filter $(LEVEL),$(ECO_LEVELS)),8_eco,8_route)
+# Levels in ECO2_LEVELS take a second round on the first one's route: the
+# top's first round (t13) split the TAP's clock leaves and repaired hold on
+# new nets that had no wire yet, and its route missed hold by 35.6 ps at FF
+# on the TAP's far sinks.
+ECO2_LEVELS ?= fcl_top
+ROUTED_STAGE := $(if $(filter $(LEVEL),$(ECO2_LEVELS)),8_eco2,$(if $(filter $(LEVEL),$(ECO_LEVELS)),8_eco,8_route))
 export ROUTED_STAGE
 
 .PHONY: eco
@@ -98,6 +103,12 @@ $(STAMP_DIR)/8_eco.sha256: $(BUILD)/8_route.odb $(SDC_FILES) flow/eco.tcl flow/e
 
 $(BUILD)/8_eco.odb: $(STAMP_DIR)/8_eco.sha256
 	$(OPENROAD_RUN) -log $(BUILD)/logs/8_eco.log flow/eco.tcl
+
+$(STAMP_DIR)/8_eco2.sha256: $(BUILD)/8_eco.odb $(SDC_FILES) flow/eco.tcl flow/eco_hold.tcl flow/nets.tcl flow/clock.tcl $(PNR_COMMON) FORCE
+	$(write_stamp)
+
+$(BUILD)/8_eco2.odb: $(STAMP_DIR)/8_eco2.sha256
+	ECO_STAGE=8_eco2 ECO_INPUT=8_eco $(OPENROAD_RUN) -log $(BUILD)/logs/8_eco2.log flow/eco.tcl
 
 # Setup repair by threshold flavour on extracted parasitics: a list of swaps
 # that the final stage makes
