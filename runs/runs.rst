@@ -318,5 +318,60 @@ commit.
      - 0 (router)
      - 45,964
      - not judged
+   * - s14
+     - shard
+     - s10's route, ECO stage of ``10a52df``, 8 threads
+     - ``9_final``, GDS, views; ``signoff run`` stopped after LVS
+     - +8.3
+     - 0
+     - +22.4 SS, +6.5 FF
+     - 0
+     - 0 (router); 3 nets unrouted
+     - 31,308
+     - not judged
+   * - s15
+     - shard
+     - s10's route, ECO stage of ``cbe1b8c``, 8 threads
+     - ``9_final``, GDS, views, ``signoff run --record``
+     - +5.3
+     - 0
+     - +23.4 SS, +7.8 FF
+     - 0
+     - 0 (router)
+     - 31,308
+     - 52.2%
+   * - s16
+     - shard
+     - s10's route, ECO stage of ``bfe3341``, 8 threads
+     - ``9_final``, GDS, views
+     - -95.5
+     - -1.110
+     - +23.4 SS, +6.6 FF
+     - 0
+     - 0 (router)
+     - 31,308
+     - not judged
+   * - t13
+     - top
+     - t12's route, ECO stage of ``cbe1b8c``; s13 views for the ECO, s15 for the VT stage; 7 and 8 threads
+     - ``9_final``, GDS, views; ``signoff run`` without record, stopped after IR
+     - +12.5
+     - 0
+     - +19.6 SS, -35.6 FF
+     - 0
+     - 0 (router)
+     - not counted
+     - not judged
+   * - t14
+     - top
+     - t13's route, second ECO round of ``bfe3341`` with the stage naming of ``68d286d``; s15 views and GDS; 7 and 8 threads
+     - ``9_final``, GDS, views, ``signoff run --record``
+     - +21.9
+     - 0
+     - +19.4 SS, -1.1 FF
+     - 0
+     - 0 (router)
+     - 46,282
+     - not judged
 
 Records of the runs that decided something are in the files beside this one.

@@ -8,18 +8,18 @@ fcl_shard,bench_report_limited_insert_interval_cycles,16
 fcl_shard,bench_shortframe_insert_cycles,469
 fcl_shard,bench_workload_end_ns,7250
 fcl_shard,bench_workload_start_ns,3502
-fcl_shard,cell_area_um2,5690.12
+fcl_shard,cell_area_um2,5691.14
 fcl_shard,core_area_um2,38316.2
 fcl_shard,die_area_um2,39181.7
 fcl_shard,excepted_endpoints,0
 fcl_shard,exceptions,2
-fcl_shard,hold_slack_ns,0.005798
+fcl_shard,hold_slack_ns,0.006168
 fcl_shard,period_ns,0.937
-fcl_shard,power_mw,85.3844
-fcl_shard,setup_slack_ns,0.006718
+fcl_shard,power_mw,85.3886
+fcl_shard,setup_slack_ns,0.005334
 fcl_shard,synth_cells,31308
 fcl_shard,timed_endpoints,58220
-fcl_shard,wire_length_um,619740
+fcl_shard,wire_length_um,622463
 fcl_top,bench_fill_first_failed_pct,69.27
 fcl_top,bench_header_interval_cycles,4
 fcl_top,bench_insert_interval_cycles,16
@@ -29,16 +29,16 @@ fcl_top,bench_report_limited_insert_interval_cycles,16
 fcl_top,bench_shortframe_insert_cycles,469
 fcl_top,bench_workload_end_ns,7250
 fcl_top,bench_workload_start_ns,3502
-fcl_top,cell_area_um2,7270.33
+fcl_top,cell_area_um2,7298.66
 fcl_top,core_area_um2,379346
 fcl_top,die_area_um2,390211
 fcl_top,excepted_endpoints,1844
 fcl_top,exceptions,13
-fcl_top,hold_slack_ns,-0.088193
+fcl_top,hold_slack_ns,-0.001978
 fcl_top,max_delays_ns,55.748
 fcl_top,period_ns,0.937
-fcl_top,power_mw,716.338
-fcl_top,setup_slack_ns,0.009657
+fcl_top,power_mw,716.474
+fcl_top,setup_slack_ns,0.021851
 fcl_top,synth_cells,38584
-fcl_top,timed_endpoints,86570
-fcl_top,wire_length_um,873748
+fcl_top,timed_endpoints,86642
+fcl_top,wire_length_um,874130
