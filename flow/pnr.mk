@@ -98,13 +98,16 @@ export ROUTED_STAGE
 .PHONY: eco
 eco: $(BUILD)/8_eco.odb
 
-$(STAMP_DIR)/8_eco.sha256: $(BUILD)/8_route.odb $(SDC_FILES) flow/eco.tcl flow/eco_hold.tcl flow/nets.tcl flow/clock.tcl $(PNR_COMMON) FORCE
+# Both rounds run the same scripts
+ECO_SCRIPTS := flow/eco.tcl flow/eco_hold.tcl flow/nets.tcl flow/clock.tcl
+
+$(STAMP_DIR)/8_eco.sha256: $(BUILD)/8_route.odb $(SDC_FILES) $(ECO_SCRIPTS) $(PNR_COMMON) FORCE
 	$(write_stamp)
 
 $(BUILD)/8_eco.odb: $(STAMP_DIR)/8_eco.sha256
 	$(OPENROAD_RUN) -log $(BUILD)/logs/8_eco.log flow/eco.tcl
 
-$(STAMP_DIR)/8_eco2.sha256: $(BUILD)/8_eco.odb $(SDC_FILES) flow/eco.tcl flow/eco_hold.tcl flow/nets.tcl flow/clock.tcl $(PNR_COMMON) FORCE
+$(STAMP_DIR)/8_eco2.sha256: $(BUILD)/8_eco.odb $(SDC_FILES) $(ECO_SCRIPTS) $(PNR_COMMON) FORCE
 	$(write_stamp)
 
 $(BUILD)/8_eco2.odb: $(STAMP_DIR)/8_eco2.sha256
