@@ -95,8 +95,9 @@ ECO2_LEVELS ?= fcl_top
 ROUTED_STAGE := $(if $(filter $(LEVEL),$(ECO2_LEVELS)),8_eco2,$(if $(filter $(LEVEL),$(ECO_LEVELS)),8_eco,8_route))
 export ROUTED_STAGE
 
-.PHONY: eco
+.PHONY: eco eco2
 eco: $(BUILD)/8_eco.odb
+eco2: $(BUILD)/8_eco2.odb
 
 # Both rounds run the same scripts
 ECO_SCRIPTS := flow/eco.tcl flow/eco_hold.tcl flow/nets.tcl flow/clock.tcl
