@@ -98,7 +98,7 @@ again, and how that moved the trunk to `u_shard4` is not yet read.
 
 The shard's figures come from run s15 and those of the top from run t14
 (sources named above; the records are in `runs/`); the bench figures from
-both runs and from CI. CI's run on a clean clone of `32ecdb6` passed (8 passed, 0 failed, 12 minutes, empty HOME); later commits change only documents.
+both runs and from CI. CI's run on a clean clone of `d4354f1` passed (8 passed, 0 failed, 12 minutes, empty HOME); later commits change only documents.
 
 ### Open items
 
