@@ -1,5 +1,7 @@
-# ECO on the routed database: repair on extracted parasitics, then a new
-# detailed route. The stage is ECO_STAGE (8_eco unless named) and reads the
+# ECO on the routed database: repair on extracted parasitics, a new global
+# route of every net but the clock nets that the repair left alone, a
+# second repair on that route's guides, then a new detailed route of the
+# whole level. The stage is ECO_STAGE (8_eco unless named) and reads the
 # database of stage ECO_INPUT (8_route unless named), so that a level can
 # take a second round on the first one's route.
 
@@ -52,20 +54,29 @@ read_spef -corner slow $build/tmp/${stage}_before.spef
 read_spef -corner fast $build/tmp/${stage}_before.spef
 report_corner_slacks $build/reports/${stage}_before.rpt
 
-# Cells before the repair
+# Cells and nets before the repair
 set before [cell_states]
+set pins_before [net_pins]
 
 # Clock pins over the slew limit
 # Sign-off reads the 60 ps limit on clock slew at TT, which this stage does
 # not load. The leaf buffer of every sink that reaches eco_clock_slew at SS
 # takes the next size in the tree's buffer list, or, where it is the largest
 # already, its net is split below.
+# The shards' clock pins are the taps of the planned tree, so their nets are
+# left alone: in run t14 the split of such a net put u_shard4's pin two
+# buffers and the top's region feeds one buffer behind the column buffer
+# (the pin 44 ps later, and 20 ps of hold lost on the learn port's paths).
 set clock_drivers [dict create]
 foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max] < $eco_clock_slew} {
     continue
   }
-  set net [[sta::sta_to_db_pin $pin] getNet]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  set net [$iterm getNet]
   set iterm [driver $net]
   if {$iterm ne ""} {
     dict set clock_drivers [[$iterm getInst] getName] [$net getName]
@@ -75,6 +86,17 @@ set resized_clock 0
 set split_nets {}
 dict for {name net} $clock_drivers {
   set master [[[$block findInst $name] getMaster] getName]
+  # Only a leaf, whose sinks are all registers, is resized or split.
+  set leaf 1
+  foreach sink [[$block findNet $net] getITerms] {
+    if {[$sink isInputSignal] && ([[[$sink getInst] getMaster] isBlock] || ![[[$sink getInst] getMaster] isSequential])} {
+      set leaf 0
+    }
+  }
+  if {!$leaf} {
+    utl::warn FLW 169 "clock net $net: not a leaf of registers, left as it is"
+    continue
+  }
   set size [lsearch -exact $cts_buffers $master]
   if {$size == [llength $cts_buffers] - 1} {
     lappend split_nets $net
@@ -128,8 +150,11 @@ proc sink_groups {iterms span} {
 # The sinks of the net are split by position into groups within span um,
 # and the groups are chained from the driver outward: a buffer of master
 # cell at the centre of the nearest group takes every sink, then one at the
-# next group's centre takes the sinks that remain, and so on, so that no
-# wire runs further than from one group to the next. Sinks that form one
+# next group's centre takes the sinks that remain, and so on. A link longer
+# than span um gets repeaters of the same cell spaced evenly along it, each
+# driving the sinks that remain, so that no wire runs further than span um:
+# a leaf is routed on the signal layers, and in run t14 two links of 160
+# and 170 um on M2 gave 328 ps at SS at the next buffer. Sinks that form one
 # group far from the driver get one buffer at their centre; one group close
 # to the driver gets none. Returns the number of buffers.
 proc chain_sinks {name span cell prefix} {
@@ -148,8 +173,23 @@ proc chain_sinks {name span cell prefix} {
   set remaining $sinks
   set feed $name
   set count 0
+  set px [um $dx]
+  set py [um $dy]
   foreach entry [lsort -real -index 0 $ranked] {
     lassign [lindex $entry 1] x y members
+    set steps [expr {int(ceil((abs($x - $px) + abs($y - $py)) / $span))}]
+    for {set step 1} {$step < $steps} {incr step} {
+      set rx [expr {$px + ($x - $px) * $step / $steps}]
+      set ry [expr {$py + ($y - $py) * $step / $steps}]
+      set buffer ${prefix}_$::chain_buffers
+      insert_buffer -buffer_cell $cell -net $feed -load_pins [sta_pins $remaining] \
+        -location [list [format %.3f $rx] [format %.3f $ry]] -buffer_name $buffer -net_name ${buffer}_net
+      set feed [[[lindex $remaining 0] getNet] getName]
+      incr ::chain_buffers
+      incr count
+    }
+    set px $x
+    set py $y
     set buffer ${prefix}_$::chain_buffers
     insert_buffer -buffer_cell $cell -net $feed -load_pins [sta_pins $remaining] \
       -location [list [format %.3f $x] [format %.3f $y]] -buffer_name $buffer -net_name ${buffer}_net
@@ -254,8 +294,83 @@ legalize_changed $before
 # iteration 0 with about two million violations (run s8e, and run s11 with
 # every unchanged cell locked and 297 nets cleared, which then crashed in
 # the router's connectivity check).
+# The global router leaves a net that has a wire as it is, and routes
+# every net that has none (on s10's route with every wire gone and the
+# guides kept, it routed all 38,895 nets). Up to runs s15 and t14 this
+# stage cleared the wires only after it, so the nets that the repair had cut
+# kept old guides to pins that had left them, and the repair below on the
+# guides' parasitics stops on such a net (RSZ-0074). Now the clock nets that
+# the repair left alone keep their wires, and so the route that the tree
+# and global route stages made, while every other signal net loses wire and
+# guides and is routed again. Keeping every unchanged net's wire does not
+# serve: run s19, which kept them, stopped in the repair below with the
+# same error on net _24100_. Routing every clock net again does not either:
+# the top's run t15 so had 107 ps of clock slew at TT at
+# u_merge.delay_select_q[39] (t14, old clock guides: 59.0 ps).
+proc clock_net {net} {
+  set iterm [driver $net]
+  if {$iterm eq ""} {
+    return 0
+  }
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [expr {$pin ni {"" NULL} && [sta::is_clock $pin]}]
+}
+set changed [lsort -unique [concat [changed_nets $before $pins_before] $cut]]
+set changed_set [dict create]
+foreach name $changed {
+  dict set changed_set $name 1
+}
+set kept_clocks [dict create]
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $changed_set [$net getName]] && [$net getWire] ne "NULL" && [clock_net $net]} {
+    dict set kept_clocks [$net getName] 1
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  $net clearGuides
+  incr rerouted
+}
+utl::info FLW 162 "$rerouted signal nets routed again, [dict size $kept_clocks] clock nets keep their route"
 set_routing_adjustments
-global_route -congestion_report_file $build/reports/${stage}_congestion.rpt
+global_route -verbose -congestion_report_file $build/reports/${stage}_congestion.rpt
+
+# Repair on the new route's guides
+# The repair above times each new net by its estimated wire, and the router
+# then takes detours round the crowded middle of the shard, over the macros,
+# where only M5 runs upright (run s15: net9816, 43 um from driver to sink,
+# got guides and wires of 229 um, 363 ps at SS; 8 pins over the limit after
+# the ECO). The hold repair above timed the new clock buffers' nets without
+# wires. So slew, setup and hold are repaired once more on the parasitics of
+# the guides just made, as the global route stage does, and only the nets
+# that this changes are routed again, in the same session. The kept clock
+# nets take their extracted parasitics. Right after that read, the timer
+# reads far lighter data nets than the guides give (run s20: setup
+# +140.1 ps at SS, hold -58.4 ps at FF, against -31.2 ps of setup in the
+# extraction after the route); whether reading the SPEF drops the router's
+# parasitics of the nets it does not name, and so what the repairs below
+# see, is not settled.
+estimate_parasitics -global_routing
+spef_only $build/tmp/${stage}_before.spef $build/tmp/${stage}_kept.spef $kept_clocks
+read_spef -corner slow $build/tmp/${stage}_kept.spef
+read_spef -corner fast $build/tmp/${stage}_kept.spef
+report_corner_slacks $build/reports/${stage}_groute.rpt
+set before_groute [cell_states]
+with_case_ports_free { repair_design -slew_margin $eco_slew_margin }
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+legalize_changed $before_groute
+global_route -end_incremental -congestion_report_file $build/reports/${stage}_congestion_repair.rpt
+report_corner_slacks $build/reports/${stage}_groute_repaired.rpt
+
+# Every wire goes, and the detailed router follows the guides.
 set cleared 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -267,7 +382,8 @@ foreach net [$block getNets] {
     incr cleared
   }
 }
-utl::info FLW 162 "$cleared signal nets cleared for the new detailed route"
+utl::info FLW 172 "$cleared signal nets cleared for the new detailed route"
+
 detailed_route -output_drc $build/reports/${stage}_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 set violations [route_violations $build/reports/${stage}_drc.rpt]

@@ -58,3 +58,94 @@ proc unrouted_nets {} {
   }
   return $names
 }
+
+# Pins of every signal net, by net name, to tell the nets that a repair
+# changes
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# Signal nets whose pins differ from those in pins_before (net_pins), or
+# that reach a cell that is new, moved or of another master than in
+# cells_before (cell_states)
+proc changed_nets {cells_before pins_before} {
+  set block [ord::get_db_block]
+  set changed [dict create]
+  dict for {name pins} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      dict set changed $name 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] &&
+        [dict get $cells_before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+  return [dict keys $changed]
+}
+
+# Copy of a SPEF file with only the nets whose names are keys of the dict
+# keep, so that reading it annotates only nets whose extracted wire still
+# stands
+proc spef_only {source target keep} {
+  set block [ord::get_db_block]
+  set in [open $source]
+  set out [open $target w]
+  set names [dict create]
+  set in_map 0
+  set write 1
+  set kept 0
+  set left 0
+  while {[gets $in line] >= 0} {
+    if {$line eq "*NAME_MAP"} {
+      set in_map 1
+    } elseif {$in_map && [regexp {^\*(\d+) (\S+)$} $line -> index name]} {
+      dict set names $index $name
+    } elseif {[regexp {^\*D_NET \*(\d+) } $line -> index]} {
+      set in_map 0
+      # The block names some nets with the SPEF's escapes and some
+      # without.
+      set name [dict get $names $index]
+      set net "NULL"
+      foreach form [list $name [string map {\\. .} $name] [string map {\\ {}} $name]] {
+        set net [$block findNet $form]
+        if {$net ne "NULL"} {
+          break
+        }
+      }
+      set write [expr {$net ne "NULL" && [dict exists $keep [$net getName]]}]
+      incr [expr {$write ? "kept" : "left"}]
+    }
+    if {$write} {
+      puts $out $line
+    }
+    if {$line eq "*END"} {
+      set write 1
+    }
+  }
+  close $in
+  close $out
+  utl::info FLW 173 "$kept nets kept, $left left out of [file tail $target]"
+}

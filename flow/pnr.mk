@@ -87,11 +87,15 @@ $(BUILD)/8_route.odb: $(STAMP_DIR)/8_route.sha256
 # and setup misses that only extracted parasitics show, and the top's (t12)
 # clock slew on the TAP's leaves and hold on port paths in the scan modes.
 ECO_LEVELS ?= fcl_shard fcl_top
-# Levels in ECO2_LEVELS take a second round on the first one's route: the
-# top's first round (t13) split the TAP's clock leaves and repaired hold on
+# Levels in ECO2_LEVELS take a second round on the first one's route. The
+# top's first round of t13 split the TAP's clock leaves and repaired hold on
 # new nets that had no wire yet, and its route missed hold by 35.6 ps at FF
-# on the TAP's far sinks.
-ECO2_LEVELS ?= fcl_top
+# on the TAP's far sinks, which a second round mended (t14, the top that is
+# signed off). The ECO now repairs hold again on its own route's guides, and
+# no level takes a second round: the top's one round of this stage (t17)
+# left hold at -14.9 ps at FF on a scan path into the far end of a split
+# leaf, and a second round on it has not been run.
+ECO2_LEVELS ?=
 ROUTED_STAGE := $(if $(filter $(LEVEL),$(ECO2_LEVELS)),8_eco2,$(if $(filter $(LEVEL),$(ECO_LEVELS)),8_eco,8_route))
 export ROUTED_STAGE
 

@@ -373,5 +373,82 @@ commit.
      - 0 (router)
      - 46,282
      - not judged
+   * - s17
+     - shard
+     - s10's route, ECO stage of the working tree before ``s20``'s: every signal net, clock nets too, routed again, then slew and hold repaired on the new guides; 4 threads
+     - ``9_final``, GDS, views
+     - -15.8
+     - -0.016
+     - +24.8 SS, +5.4 FF
+     - 0
+     - 0 (router)
+     - not counted
+     - not judged
+   * - s18
+     - shard
+     - s10's route, two tries of the ECO stage: only the nets that the repair changed routed again
+     - stopped in the ECO after its global route (parasitics of the kept nets far too light)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not counted
+     - not judged
+   * - s19
+     - shard
+     - s10's route, as s18 with the kept nets' extracted parasitics read back
+     - stopped in the ECO's second repair with RSZ-0074 on ``_24100_``
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not counted
+     - not judged
+   * - t15
+     - top
+     - t12's route, ECO stage as s17, one round; s15 views; 8 threads
+     - ``9_final``, GDS, views; clock slew read by hand (107 ps at TT)
+     - +22.3
+     - 0
+     - +24.2 SS, +2.3 FF
+     - 0
+     - 0 (router)
+     - not counted
+     - not judged
+   * - t16
+     - top
+     - t12's route, ECO stage as s19; 6 threads
+     - stopped by hand in its hold session
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not counted
+     - not judged
+   * - s20
+     - shard
+     - s10's route, the ECO stage as committed with its record (comments aside): clock nets kept, every other net routed again, second repair on the new guides; 8 threads
+     - ``9_final``, GDS, views, ``signoff run --record``: **SIGNOFF PASS**
+     - +7.2
+     - 0
+     - +18.5 SS, +6.6 FF
+     - 0
+     - 0 (router)
+     - 37,575
+     - 52%
+   * - t17
+     - top
+     - t12's route, ECO stage as s20, one round; s15 views for the ECO, s20 for the VT and final stages; 6 and 8 threads
+     - ``9_final``, GDS, views; not signed off
+     - +17.3
+     - 0
+     - +18.2 SS, -14.9 FF
+     - 0
+     - 0 (router)
+     - not counted
+     - not judged
 
 Records of the runs that decided something are in the files beside this one.
