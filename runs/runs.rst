@@ -437,7 +437,7 @@ commit.
      - +18.5 SS, +6.6 FF
      - 0
      - 0 (router)
-     - 37,575
+     - 37,565
      - 52%
    * - t17
      - top
@@ -449,6 +449,17 @@ commit.
      - 0
      - 0 (router)
      - not counted
+     - not judged
+   * - t18
+     - top
+     - t14's final database unchanged, GDS merged again with s20's (``9_gds`` alone); s20 views
+     - GDS, ``signoff run --record``: **SIGNOFF OPEN** (slack, electrical)
+     - +21.8
+     - 0
+     - -1.6 FF
+     - 0
+     - 0 (router)
+     - 46,282
      - not judged
 
 Records of the runs that decided something are in the files beside this one.

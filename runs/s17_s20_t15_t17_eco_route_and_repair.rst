@@ -135,4 +135,30 @@ Top t18: t14's final database, unchanged, with its GDS merged again with
 s20's shard GDS (``9_gds`` alone), so that the top and the shard's passing
 run share one shard layout.
 
+``signoff run --record`` on t18 with s20 (``-j 8``, about 65 minutes):
+**SIGNOFF OPEN**, 27 checks passed, among them levels (s20's run says
+PASS), setup (+21.8 ps at SS), clocks (38 of 38; 59.0 ps of clock slew at
+TT), constrained, IR (1.03% VDD, 1.01% VSS), DRC of the merged GDS (258
+rules), LVS, gate-level simulation and power (716.6 mW). Open under their
+rows:
 
+.. code-block:: text
+
+   fail hold/func/FF: -0.001581 ns (at least 0), lrn_rule[10] to
+        u_dispatch.learn_rule_q[10]_reg/D; 8 of 21091 endpoints miss, by 0.007571 ns in all
+   fail hold/scan_shift/FF: -0.000777 ns (at least 0), ...; 5 of 21093 endpoints miss
+   fail slew/func/SS: 2 pins over; worst eco_clock_split_1019926/A 0.3282 ns (at most 0.32)
+
+The project's own checks on t18 with s20: scan shift of all 36 chains, the
+scan-input proof of both levels, both target checks (SLVT 4.7% and 3.9%),
+the reset simulation and the MBIST simulation (80 macros, 3,202 cycles)
+pass. Flat timing: setup -14.6 ps at SS (TNS -25.1 ps) from
+``u_dispatch.bus_tag_q[7]`` into ``in_tag[7]`` of ``u_shard3`` and
+``u_shard7`` (t14 with s15: -9.7 ps), hold +6.6 ps at FF. Clock check:
+skew 161.0 ps, insertion 618.3 ps, ``u_shard4``'s pin 349.4 ps.
+
+Not done: a second ECO round on t17, which would be the next step for a top
+built by this stage; the reading of t17's slow pins; a check whether
+reading the kept clock nets' SPEF drops the router's parasitics of the
+other nets (the report right after it reads +140.1 ps of setup at SS on
+s20).

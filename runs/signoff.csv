@@ -34,11 +34,11 @@ fcl_top,core_area_um2,379346
 fcl_top,die_area_um2,390211
 fcl_top,excepted_endpoints,1844
 fcl_top,exceptions,13
-fcl_top,hold_slack_ns,-0.001978
+fcl_top,hold_slack_ns,-0.001581
 fcl_top,max_delays_ns,55.748
 fcl_top,period_ns,0.937
-fcl_top,power_mw,716.474
-fcl_top,setup_slack_ns,0.021851
+fcl_top,power_mw,716.574
+fcl_top,setup_slack_ns,0.021785
 fcl_top,synth_cells,38584
 fcl_top,timed_endpoints,86642
 fcl_top,wire_length_um,874130

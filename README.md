@@ -11,15 +11,16 @@ macros, MBIST through an IEEE 1149.1 TAP and full scan.
 
 ![Top level with the routed shard drawn into each of its eight copies](doc/layout_top.png)
 
-The picture is the routed top (735.8 x 530.3 um) of run t14, with the
-routed shard of run s15 (164.2 x 238.7 um) drawn into each copy, the south
-row mirrored: macros in orange, standard cells in blue, decaps and fillers
-left out. The channels between shards are kept free of cells. `make picture`
-draws it from the most advanced databases in `build/`.
+The picture is the routed top (735.8 x 530.3 um) of run t14, signed off as
+run t18, with the routed shard of run s20 (164.2 x 238.7 um) drawn into
+each copy, the south row mirrored: macros in orange, standard cells in blue,
+decaps and fillers left out. The channels between shards are kept free of
+cells. `make picture` draws it from the most advanced databases in `build/`.
 
 ## Status
 
-Not signed off. RTL freeze is declared at commit `0bd70d5` (the specification,
+The shard is signed off (**SIGNOFF PASS**, run s20); the top is not
+(**SIGNOFF OPEN**, run t18: hold and slew). RTL freeze is declared at commit `0bd70d5` (the specification,
 section RTL freeze); later RTL changes name their reason in the commit. One
 RTL change has followed: the Ethernet parser's later-beat store became a
 packed array (`bb8efeb`), for the rtl check of the top's first sign-off run.
@@ -28,102 +29,106 @@ Both levels are routed with no violation and no unrouted net, streamed to
 GDS and have had a whole `signoff run --record` in every mode, the top on the
 shard's final views and GDS:
 
-- Shard, run s15: the route of s10 (flow of `fd4c36c` from the power grid
-  on), the ECO stage of `cbe1b8c` (one buffer midway along each net with a
-  sink at 300 ps or more, a full global route after the repair) and the VT
-  and final stages. `signoff run --record`: **SIGNOFF OPEN**, 26 checks
-  passed, among them slack (+5.3 ps setup at SS, +6.2 ps hold at FF, every
-  mode), clocks (55.5 ps of clock slew at TT), constrained, IR, DRC, LVS,
-  parasitics, equivalence, the RTL proof, gate-level simulation, mutants and
-  coverage. Open: electrical, 8 pins over the 320 ps slew limit at SS (3 at
-  TT and FF), worst 373 ps at `_52362_/B1` (row
-  `fcl_shard:electrical:slew/*`).
-- Top, run t14: t12's route (commit `5e7badb` from synthesis with the RTL of
-  `bb8efeb`), the first ECO round of `cbe1b8c` (run t13: hold buffers on the
-  scan modes' port paths, split TAP clock leaves), a second round `8_eco2`
-  on t13's route (the ECO code of `bfe3341` with the stage's naming of
-  `68d286d`) and the VT and final stages, on the views and GDS of s15.
-  `signoff run --record` (`-j 8`): **SIGNOFF FAIL**, 24
-  checks passed, among them setup (+21.9 ps at SS), IR (1.03% VDD, 1.01%
-  VSS against 1.8%), routing, DRC of the merged GDS (258 rules), LVS, rtl,
-  structure, crossings, gate-level simulation (24 of 24), equivalence,
-  mutants (26 of 30, 18 of 20), coverage, goals and power (716.5 mW at TT on
-  the workload). It failed clocks and constrained only on two pending rows
-  under which nothing failed any more: the TAP's clock slew at TT now reads
-  59.0 ps at worst (limit 60; t12: 203 ps), and the scan input's crossing
-  into the AXI4-Lite chain has its bound (SDC of `3324de8`). The rows are
-  removed, and `signoff run --only clocks,constrained` on t14 with the
-  pending list of this commit passes both (38 of 38 and 33 of 33 items).
-  Open under their rows: slack (hold -2.0 ps at FF in func and mbist and
-  -1.0 ps in the scan modes, on learn-port inputs; the scan modes' port
-  paths, -88.2 ps in t12, now pass), electrical (two inputs of split clock
-  leaf buffers at 328 ps against 320) and levels (the shard's run is OPEN).
+- Shard, run s20: the route of s10 (flow of `fd4c36c` from the power grid
+  on), the ECO stage of `daa459d` (the clock nets that the repair leaves
+  alone keep their route, every other net is routed again, and slew, setup
+  and hold are repaired once more on the new guides) and the VT and final
+  stages. `signoff run --record`: **SIGNOFF PASS**, 27 checks passed, among
+  them slack (+7.2 ps setup at SS, +6.6 ps hold at FF, every mode),
+  electrical (no pin over the 320 ps slew limit at any corner, worst 314.1
+  ps at SS; s15 had 8 pins up to 373 ps), clocks (56.6 ps of clock slew at
+  TT), constrained, IR, DRC, LVS, parasitics, equivalence, the RTL proof,
+  gate-level simulation, mutants and coverage.
+- Top, run t18: the final database of run t14, unchanged (t12's route,
+  commit `5e7badb` from synthesis with the RTL of `bb8efeb`, the first ECO
+  round of `cbe1b8c`, a second round `8_eco2` with the ECO code of
+  `bfe3341`, and the VT and final stages, on the views of s15), with its GDS
+  merged again with s20's shard GDS, signed off on s20's views and GDS.
+  `signoff run --record` (`-j 8`): **SIGNOFF OPEN**, 27 checks passed,
+  among them levels (the shard's run s20 says PASS), setup (+21.8 ps at
+  SS), clocks (59.0 ps of clock slew at TT, limit 60), constrained, IR
+  (1.03% VDD, 1.01% VSS against 1.8%), routing, DRC of the merged GDS (258
+  rules), LVS, rtl, structure, crossings, gate-level simulation (24 of 24),
+  equivalence, mutants (26 of 30, 18 of 20), coverage and power (716.6 mW at
+  TT on the workload). Open under their rows: slack (hold -1.6 ps at FF in
+  func and mbist and -0.8 ps in the scan modes, on learn-port inputs into
+  `u_dispatch.learn_rule_q`) and electrical (two inputs of split clock leaf
+  buffers at 328 ps against 320).
+- The top's ECO stage at `daa459d` has been run once (t17, on t12's route,
+  not signed off): its split leaves leave the shards' column nets alone and
+  have repeaters on long links, and its clock slew at TT read 57.6 ps at
+  worst, but its route missed hold by 14.9 ps at FF on a scan path into the
+  far end of a split leaf (`u_report.taken_last_q[5]`), and a standalone
+  reading found 62 of the top's own pins over the slew limit. A rebuild of
+  the top from this commit gives t17's database, not t14's.
 
-The project's own checks on the final levels (t14 with s15, run one by one
+The project's own checks on the final levels (t18 with s20, run one by one
 as `make signoff` runs them): the scan shift simulation passes all 36
 chains, the scan-input proof passes at both levels, the four-state reset
 simulation passes, the gate-level MBIST simulation passes all 80 macros in
 3,202 core cycles, and the target checks of both levels pass. Flat timing
-now annotates every driver (the top's SPEF is read from a copy with the
-divider / since `d54e963`); it fails setup by 9.7 ps at SS on two paths from
-`u_dispatch.bus_tag_q[7]` into `u_shard3` and `u_shard7`, and hold at FF
-passes (+7.5 ps). The clock tree check fails: flat skew 157.6 ps against 100 and
-insertion 614.8 ps against 595 (t12: 573.4 ps), with `u_shard4`'s clock pin at
-353.6 ps against its 330 ps budget; the ECO rounds route every clock wire
-again, and how that moved the trunk to `u_shard4` is not yet read.
+annotates every driver; it fails setup by 14.6 ps at SS (TNS -25.1 ps) on
+two paths from `u_dispatch.bus_tag_q[7]` into `u_shard3` and `u_shard7`
+(t14 with s15: -9.7 ps), and hold at FF passes (+6.6 ps). The clock tree
+check fails: flat skew 161.0 ps against 100 and insertion 618.3 ps against
+595 (t12: 573.4 ps), with `u_shard4`'s clock pin at 349.4 ps against its
+330 ps budget. The cause is read: t14's ECO split the H-tree's column net
+of `u_shard4` and put the pin two buffers behind the column buffer, and the
+top's region feeds one buffer, 20 ps later at `u_dispatch`. The ECO of
+`daa459d` no longer splits such a net, but t18 keeps t14's database.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, shard | 0.937 ns at SS with 5% OCV | +5.3 ps setup at SS, +6.2 ps hold at FF, every mode, extracted | `signoff run`, s15 |
-| core clock, top | 0.937 ns at SS with 5% OCV | +21.9 ps setup at SS; hold -2.0 ps at FF in func and mbist and -1.0 ps in the scan modes (learn-port inputs into `u_dispatch.learn_rule_q`). **Miss** | `signoff run`, t14 |
-| flat timing | both netlists, each shard copy's SPEF | setup -9.7 ps at SS (TNS -15.4 ps, two paths into the shards' `in_tag[7]`), hold +7.5 ps at FF, every driver annotated. **Miss** | `make flat-sta`, t14 with s15 |
+| core clock, shard | 0.937 ns at SS with 5% OCV | +7.2 ps setup at SS, +6.6 ps hold at FF, every mode, extracted | `signoff run`, s20 |
+| core clock, top | 0.937 ns at SS with 5% OCV | +21.8 ps setup at SS; hold -1.6 ps at FF in func and mbist and -0.8 ps in the scan modes (learn-port inputs into `u_dispatch.learn_rule_q`). **Miss** | `signoff run`, t18 |
+| flat timing | both netlists, each shard copy's SPEF | setup -14.6 ps at SS (TNS -25.1 ps, two paths into the shards' `in_tag[7]`), hold +6.6 ps at FF, every driver annotated. **Miss** | `make flat-sta`, t18 with s20 |
 | capacity | 8,192 flows | 8,192 slots; first FAILED insert at 70.4% fill (mean of 8 seeds, worst 66.6%), so about 5,770 flows. **Miss** | `make fill` |
 | header interval | at most 4.0 cycles a port | 4.0 | bench `workload` |
 | insert interval | at most 16.0 cycles | 16.0 | bench `workload` |
 | latency | at most 15 cycles | 14 | bench `latency` |
-| MBIST, all 80 macros | within 20,000 core cycles | 3,261 in the RTL bench; 3,202 in the gate-level MBIST simulation of the final netlists (t14 with s15) | bench `mbist`, `make mbist-sim` |
-| cells, shard | planned about 24,000, locked ceiling 48,000 | 31,308 at synthesis (28,661 without buffers and ties); 37,432 placed | `signoff run`, s15 |
-| cells, top | planned about 18,000, locked ceiling 36,000 | 38,584 at synthesis, 35,346 without buffers; 46,282 routed. **Over the ceiling** | `signoff run`, t14 |
-| SLVT share | at most 32% at each level | shard 4.4%, top 3.9% | target check, s15, t14 |
-| shard utilization | 52% routed | 52.2% | target check, s15 |
-| top aspect | about 1.4:1 | 1.388:1 (735.8 x 530.3 um) | target check, t14 |
+| MBIST, all 80 macros | within 20,000 core cycles | 3,261 in the RTL bench; 3,202 in the gate-level MBIST simulation of the final netlists (t18 with s20) | bench `mbist`, `make mbist-sim` |
+| cells, shard | planned about 24,000, locked ceiling 48,000 | 31,308 at synthesis (28,661 without buffers and ties); 37,565 in the final database (fillers, decaps and taps aside) | `signoff run`, target check, s20 |
+| cells, top | planned about 18,000, locked ceiling 36,000 | 38,584 at synthesis, 35,346 without buffers; 46,282 routed. **Over the ceiling** | `signoff run`, t18 (t14's database) |
+| SLVT share | at most 32% at each level | shard 4.7%, top 3.9% | target check, s20, t18 |
+| shard utilization | 52% routed | 52.2% | target check, s20 |
+| top aspect | about 1.4:1 | 1.388:1 (735.8 x 530.3 um) | target check, t18 |
 | channels | at most 12 um | 11.79 um in the shard, 10.08 um between shards | target check |
-| insertion delay | 595 ps flat; 330 ps to a shard pin and 210 ps inside | flat 614.8 ps over 61,122 flops. **Miss**; the AXI4-Lite tree 545.9 ps (limit 714); shard pins 298.1 to 353.6 ps at SS, u_shard4 over its 330 ps; inside the shard 229.5 ps mean (s13, the tree that s15 keeps). **Over the shard's share** | `make clock-check`, t14 with s15 |
-| skew | 100 ps flat, 50 ps inside a shard | flat 157.6 ps (457.2 to 614.8 ps); 84.2 ps inside each shard copy in the flat reading. **Miss** | `make clock-check`, t14 with s15 |
-| scan | 4 chains a level, within 2%, lockups | shard 4 x 1,640/1,641 (0.06%); top 2,220/2,220/2,220/2,221 (0.05%) with 1 lockup latch; the shift simulation passes all 36 chains of the final netlists | target check, scan shift, t14 with s15 |
-| IR drop | 0.6% shard, 1.8% top | shard 0.413% VDD, 0.360% VSS (s15); top 1.03% VDD, 1.01% VSS (t14) | `signoff run`, s15, t14 |
-| DRC, LVS, antennas | clean | shard DRC and LVS clean (the kit has no antenna rules); top DRC (258 rules) and LVS clean, no routing short | `signoff run`, s15, t14 |
-| coverage | 90% of lines and branches | 99.38% lines, 99.35% branches of the shard's run; 99.54% lines, 96.89% branches of the top's run | `signoff run`, s15, t14 |
-| mutants | 26 of 30 and 14 of 20 | shard 29 of 30 and 19 of 20; top 26 of 30 and 18 of 20 | `signoff run`, s15, t14 |
+| insertion delay | 595 ps flat; 330 ps to a shard pin and 210 ps inside | flat 618.3 ps over 61,122 flops. **Miss**; the AXI4-Lite tree 545.9 ps (limit 714); shard pins 293.8 to 349.4 ps at SS, u_shard4 over its 330 ps; inside the shard 229.5 ps mean (s13, the tree that s15 and s20 keep). **Over the shard's share** | `make clock-check`, t18 with s20 |
+| skew | 100 ps flat, 50 ps inside a shard | flat 161.0 ps (457.3 to 618.3 ps); 91.9 ps inside each shard copy in the flat reading. **Miss** | `make clock-check`, t18 with s20 |
+| scan | 4 chains a level, within 2%, lockups | shard 4 x 1,640/1,641 (0.06%); top 2,220/2,220/2,220/2,221 (0.05%) with 1 lockup latch; the shift simulation passes all 36 chains of the final netlists | target check, scan shift, t18 with s20 |
+| IR drop | 0.6% shard, 1.8% top | shard 0.425% VDD, 0.364% VSS (s20); top 1.03% VDD, 1.01% VSS (t18) | `signoff run`, s20, t18 |
+| DRC, LVS, antennas | clean | shard DRC and LVS clean (the kit has no antenna rules); top DRC (258 rules) and LVS clean, no routing short | `signoff run`, s20, t18 |
+| coverage | 90% of lines and branches | 99.38% lines, 99.35% branches of the shard's run; 99.54% lines, 96.89% branches of the top's run | `signoff run`, s20, t18 |
+| mutants | 26 of 30 and 14 of 20 | shard 29 of 30 and 19 of 20; top 26 of 30 and 18 of 20 | `signoff run`, s20, t18 |
 
-The shard's figures come from run s15 and those of the top from run t14
-(sources named above; the records are in `runs/`); the bench figures from
-both runs and from CI. CI's run on a clean clone of `d4354f1` passed (8 passed, 0 failed, 12 minutes, empty HOME); later commits change only documents.
+The shard's figures come from run s20 and those of the top from run t18
+(t14's database; sources named above; the records are in `runs/`); the
+bench figures from both runs and from CI. CI's run on a clean clone of
+`daa459d` passed (8 passed, 0 failed, 13 minutes, empty HOME); later commits
+change only documents and the text of pending rows.
 
 ### Open items
 
-- Top, t14: hold misses by 2.0 ps at FF in func and mbist and by 1.0 ps in
-  the scan modes, on learn-port inputs (the VT stage's hold round reaches
-  -1.1 ps in the flow's reading, with `test_se` free). Two inputs of split
-  clock leaf buffers are at 328 ps against the 320 ps slew limit: the split
-  chains a group from the leaf's old driver over a long wire. The shard's
-  own run is OPEN, not PASS (levels). The first ECO round's hold repair
-  timed the new clock nets of the split leaves without wires, and its route
-  missed hold by 35.6 ps (t13); the second round mended that.
-- The top's stage scripts at this commit differ from what t14 ran in one
-  point: t14's second ECO round gave its 7 slow data nets a chain of
-  buffers over groups of their sinks (10 buffers), which the stage no
-  longer does, since the same chain cost the shard's run s16 95.5 ps of
-  setup. A rebuild gives those nets one buffer each instead.
-- Shard, s15: 8 pins over the slew limit on nets whose routed wire is much
-  slower than the estimate that the repair times; one buffer midway along
-  each such net (s15) left them over, and a chain of buffers over groups of
-  sinks (s16) broke setup by 95.5 ps. The tree is over its shares of
-  insertion and skew (row `shard_clock_budget`).
-- Flat timing (t14 with s15): setup -9.7 ps at SS on two top-to-shard paths
-  that the top's sign-off, on the shard's timing views, reads as met.
-  The flat clock check misses skew (157.6 ps against 100) and now
-  insertion (614.8 ps against 595); it was 573.4 ps before the ECO rounds.
+- Top, t18: hold misses by 1.6 ps at FF in func and mbist and by 0.8 ps in
+  the scan modes, on learn-port inputs, whose register is clocked 20 ps
+  later than in t12 because t14's ECO split the column net that also feeds
+  the top's region trees. Two inputs of split clock leaf buffers are at 328
+  ps against the 320 ps slew limit: 160 and 170 um links of the split
+  chains, routed on M2. The ECO of `daa459d` mends both causes, but its one
+  run on the top (t17) missed hold by 14.9 ps at FF on a scan path into the
+  far end of a split leaf, and a standalone reading found 62 of the top's
+  own pins over the slew limit (cause not read); no second round has been
+  run on it. A rebuild of the top from this commit gives t17, not t14.
+- The ECO's second repair reads the kept clock nets' SPEF after the
+  router's estimate; right after that read the timer reads far lighter
+  data nets than the guides give (s20: +140.1 ps of setup at SS), and
+  whether the repairs then see the router's parasitics is not settled.
+- The shard's tree is over its shares of insertion and skew (row
+  `shard_clock_budget`).
+- Flat timing (t18 with s20): setup -14.6 ps at SS on two top-to-shard
+  paths that the top's sign-off, on the shard's timing views, reads as met.
+  The flat clock check misses skew (161.0 ps against 100) and insertion
+  (618.3 ps against 595; 573.4 ps before t14's ECO rounds).
 - The table cannot hold 8,192 flows: a two-way table of two-slot buckets stops
   placing near 70% fill with 16 moves. This is a property of the structure
   that the plan fixes, listed as `capacity_flows`.
