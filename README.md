@@ -103,9 +103,9 @@ top's region feeds one buffer, 20 ps later at `u_dispatch`. The ECO of
 
 The shard's figures come from run s20 and those of the top from run t18
 (t14's database; sources named above; the records are in `runs/`); the
-bench figures from both runs and from CI. CI's run on a clean clone of
-`daa459d` passed (8 passed, 0 failed, 13 minutes, empty HOME); later commits
-change only documents and the text of pending rows.
+bench figures from both runs and from CI. CI's runs on clean clones of
+`daa459d` and `013d773` passed (8 passed, 0 failed, 13 and 12 minutes,
+empty HOME); later commits change only documents.
 
 ### Open items
 
