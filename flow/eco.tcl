@@ -320,14 +320,14 @@ set changed_set [dict create]
 foreach name $changed {
   dict set changed_set $name 1
 }
-set kept_clocks [dict create]
+set kept_clocks 0
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   if {![dict exists $changed_set [$net getName]] && [$net getWire] ne "NULL" && [clock_net $net]} {
-    dict set kept_clocks [$net getName] 1
+    incr kept_clocks
     continue
   }
   set wire [$net getWire]
@@ -337,7 +337,7 @@ foreach net [$block getNets] {
   $net clearGuides
   incr rerouted
 }
-utl::info FLW 162 "$rerouted signal nets routed again, [dict size $kept_clocks] clock nets keep their route"
+utl::info FLW 162 "$rerouted signal nets routed again, $kept_clocks clock nets keep their route"
 set_routing_adjustments
 global_route -verbose -congestion_report_file $build/reports/${stage}_congestion.rpt
 
@@ -349,17 +349,20 @@ global_route -verbose -congestion_report_file $build/reports/${stage}_congestion
 # the ECO). The hold repair above timed the new clock buffers' nets without
 # wires. So slew, setup and hold are repaired once more on the parasitics of
 # the guides just made, as the global route stage does, and only the nets
-# that this changes are routed again, in the same session. The kept clock
-# nets take their extracted parasitics. Right after that read, the timer
-# reads far lighter data nets than the guides give (run s20: setup
-# +140.1 ps at SS, hold -58.4 ps at FF, against -31.2 ps of setup in the
-# extraction after the route); whether reading the SPEF drops the router's
-# parasitics of the nets it does not name, and so what the repairs below
-# see, is not settled.
+# that this changes are routed again, in the same session. Every net, the
+# kept clock nets too, is timed by the router's estimate from its guides.
+# Up to runs s20 and t17 the kept clock nets' extracted parasitics were
+# read after the estimate, and that read removes the estimate of every net
+# that the file does not name: on s20's database, net9816 read 9.48 fF of
+# wire after estimate_parasitics -global_routing and 0 fF after reading a
+# SPEF of one clock net (a probe of this stage's commands), and the
+# timer's setup rose by 140.1 ps. The repairs below so timed data nets
+# and new clock nets without wires, which fits t17's 62 pins over the slew
+# limit and its hold miss of 14.9 ps at the far end of a split leaf; that
+# this caused them is not shown. Reading the SPEF first does not serve
+# either, since the estimate then replaces it (the same probe: the clock
+# net read 5.07 fF from the SPEF and 6.53 fF after the estimate).
 estimate_parasitics -global_routing
-spef_only $build/tmp/${stage}_before.spef $build/tmp/${stage}_kept.spef $kept_clocks
-read_spef -corner slow $build/tmp/${stage}_kept.spef
-read_spef -corner fast $build/tmp/${stage}_kept.spef
 report_corner_slacks $build/reports/${stage}_groute.rpt
 set before_groute [cell_states]
 with_case_ports_free { repair_design -slew_margin $eco_slew_margin }
