@@ -90,8 +90,78 @@ proc vt_swap_setup {margin max_rounds} {
   }
   return $swapped
 }
-set swaps [vt_swap_setup $vt_setup_margin $vt_max_rounds]
-utl::info FLW 182 "[llength $swaps] cells swapped to SLVT for setup"
+
+# Slew repair by threshold flavour
+# The ECO's new route can leave the far sinks of a net a few ps over the
+# 320 ps limit that sign-off reads at every corner, and this stage is the
+# first to read that route's parasitics (run t19: 6 of the 34 sinks of
+# net12376, driven by an LVT BUFx5, up to 324.9 ps at SS). The driver of
+# each net with a pin over vt_slew_limit takes the SLVT flavour, which
+# drives harder from the same footprint and pins. The flow's extraction
+# reads the slews that sign-off reads (t18: 328.2 ps at the same pin in
+# both), so the limit stands 5 ps under sign-off's. Registers keep their
+# flavour, and a round that would break setup at SS or hold at FF is
+# undone.
+set vt_slew_limit 315.0
+# Input pins of the standard cells over limit ps, as db pins
+proc slow_pins {limit} {
+  set pins {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] <= $limit} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && ![[[$iterm getInst] getMaster] isBlock]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+proc vt_swap_slew {limit} {
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  set cells [dict create]
+  set pins [slow_pins $limit]
+  foreach iterm $pins {
+    set source [driver [$iterm getNet]]
+    if {$source eq ""} {
+      continue
+    }
+    set inst [$source getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $master] || ![regexp {_ASAP7_75t_(R|L)$} $master]} {
+      continue
+    }
+    dict set cells [$inst getName] [list $master [regsub {_ASAP7_75t_(R|L)$} $master _ASAP7_75t_SL]]
+  }
+  utl::info FLW 187 "[llength $pins] pins over $limit ps, [dict size $cells] drivers to SLVT"
+  if {[dict size $cells] == 0} {
+    return {}
+  }
+  set setup_before [sta::worst_slack_scene $slow max]
+  set hold_before [sta::worst_slack_scene $fast min]
+  set swaps [set_flavours $cells 1]
+  set setup_after [sta::worst_slack_scene $slow max]
+  set hold_after [sta::worst_slack_scene $fast min]
+  if {($setup_after < 0 && $setup_after < $setup_before) || ($hold_after < 0 && $hold_after < $hold_before)} {
+    set_flavours $cells 0
+    utl::info FLW 188 [format "slew round undone: setup %.1f ps at SS, hold %.1f ps at FF" \
+      [expr {$setup_after * 1e12}] [expr {$hold_after * 1e12}]]
+    return {}
+  }
+  set left {}
+  foreach iterm [slow_pins $limit] {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [sta::find_pin $name]
+    lappend left [format "%s %s" $name [expr {$pin in {"" NULL} ? "?" : [format %.1f [get_property $pin slew_max]]}]]
+  }
+  utl::info FLW 179 "[llength $left] pins over $limit ps after the swaps: [join $left {, }]"
+  return $swaps
+}
+set swaps [vt_swap_slew $vt_slew_limit]
+utl::info FLW 189 "[llength $swaps] cells swapped to SLVT for slew"
+lappend swaps {*}[vt_swap_setup $vt_setup_margin $vt_max_rounds]
+utl::info FLW 182 "[llength $swaps] cells swapped to SLVT for slew and setup"
 
 # Hold repair by threshold flavour
 # The same on the paths that miss hold at FF: their SLVT and LVT logic
