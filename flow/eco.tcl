@@ -36,8 +36,6 @@ if {[llength $eco_hold_modes] > 0} {
   utl::info FLW 168 "[llength [lsort -unique $cut]] nets cut by hold buffers lose their wires"
 }
 read_timing_views {slow fast}
-set ::clock_tree_built 1
-read_constraints
 set_wire_parasitics
 set_dont_use_cells
 set block [ord::get_db_block]
@@ -45,13 +43,20 @@ rename_nets_apart
 
 # Extracted parasitics
 # The same extraction as the final stage's, so that the repair sees the
-# slews and delays that sign-off reads.
+# slews and delays that sign-off reads. The SDC is read after them: its
+# port delays count from the register nearest the mean clock arrival,
+# measured when the SDC is read, and sign-off reads its SPEF first. Read
+# ahead of the parasitics, the flow took another register, and in run t19v
+# sign-off read the port path from ing1_tdata[15] 15 ps worse than the
+# flow had (-8.4 ps at FF against +6.7 ps).
 file mkdir $build/tmp
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/tmp/${stage}_before.spef
 read_spef -corner slow $build/tmp/${stage}_before.spef
 read_spef -corner fast $build/tmp/${stage}_before.spef
+set ::clock_tree_built 1
+read_constraints
 report_corner_slacks $build/reports/${stage}_before.rpt
 
 # Cells and nets before the repair
@@ -272,7 +277,7 @@ dict for {name iterm} $slow_nets {
 utl::info FLW 167 "$net_buffers buffers on nets slowed by their wire: [dict keys $slow_nets]"
 
 # Repair
-with_case_ports_free { repair_design -slew_margin $eco_slew_margin }
+with_case_ports_free { repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin }
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 
@@ -365,7 +370,7 @@ global_route -verbose -congestion_report_file $build/reports/${stage}_congestion
 estimate_parasitics -global_routing
 report_corner_slacks $build/reports/${stage}_groute.rpt
 set before_groute [cell_states]
-with_case_ports_free { repair_design -slew_margin $eco_slew_margin }
+with_case_ports_free { repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin }
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental

@@ -120,6 +120,9 @@ set setup_margin 25
 # Margins of the ECO on the routed database. The ECO routes the whole level
 # again, so its margins allow for the change of wires that follows.
 set eco_slew_margin 20
+# Capacitance margin in percent of each pin's limit, as at the top; the
+# shard's worst pin reads 56% of its limit (s20: 12.83 of 23.04 fF).
+set eco_cap_margin 20
 set eco_setup_margin 15
 # Clock sinks at 64 ps or more at SS are those that reach about 57 ps at
 # TT, against the 60 ps limit there (run s10: 71.6 ps at SS for 61.9 at TT

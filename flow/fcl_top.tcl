@@ -148,6 +148,12 @@ set setup_margin 40
 
 # Margins of the ECO on the routed database
 set eco_slew_margin 10
+# Capacitance margin in percent of each pin's limit. The scan inputs' nets
+# from the west edge to the far shards carry 183 to 197 fF against the
+# input buffers' 184.3 fF (run t19v: 3 pins over after the ECO's new
+# route; t17: 183.5 fF on net1016), so the ECO buffers such a net from 80%
+# of the limit on.
+set eco_cap_margin 20
 set eco_setup_margin 10
 set eco_clock_slew 64.0
 # A clock net whose leaf driver is the largest of the tree's list is split

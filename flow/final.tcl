@@ -46,10 +46,11 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/9_final.spef
 
 # Timing on extracted parasitics
-set ::clock_tree_built 1
-read_constraints
 read_spef -corner slow $build/9_final.spef
 read_spef -corner fast $build/9_final.spef
+# The SDC after the parasitics, as in flow/eco.tcl
+set ::clock_tree_built 1
+read_constraints
 report_clock_tree $build/reports/9_clock.rpt
 report_corner_slacks $build/reports/9_slacks.rpt
 report_timing_summary $build/reports/9_final_timing.rpt

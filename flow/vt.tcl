@@ -14,10 +14,11 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/tmp/8_vt.spef
 read_timing_views {slow fast}
-set ::clock_tree_built 1
-read_constraints
 read_spef -corner slow $build/tmp/8_vt.spef
 read_spef -corner fast $build/tmp/8_vt.spef
+# The SDC after the parasitics, as in flow/eco.tcl
+set ::clock_tree_built 1
+read_constraints
 report_corner_slacks $build/reports/8_vt_before.rpt
 
 # Logic cells of the flavours in from on the paths of one check within the
