@@ -90,11 +90,11 @@ ECO_LEVELS ?= fcl_shard fcl_top
 # Levels in ECO2_LEVELS take a second round on the first one's route. The
 # top's first round of t13 split the TAP's clock leaves and repaired hold on
 # new nets that had no wire yet, and its route missed hold by 35.6 ps at FF
-# on the TAP's far sinks, which a second round mended (t14, the top that is
-# signed off). The ECO now repairs hold again on its own route's guides, and
-# no level takes a second round: the top's one round of this stage (t17)
-# left hold at -14.9 ps at FF on a scan path into the far end of a split
-# leaf, and a second round on it has not been run.
+# on the TAP's far sinks, which a second round mended (t14). The ECO now
+# repairs hold again on its own route's guides, and no level takes a second
+# round: a second round on the top's run t19 (t20) left 29 pins over 315
+# ps after the VT stage, where t19's one round, with the VT stage's flavour
+# swaps, left none over 320 ps (t19v).
 ECO2_LEVELS ?=
 ROUTED_STAGE := $(if $(filter $(LEVEL),$(ECO2_LEVELS)),8_eco2,$(if $(filter $(LEVEL),$(ECO_LEVELS)),8_eco,8_route))
 export ROUTED_STAGE

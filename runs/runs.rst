@@ -461,5 +461,60 @@ commit.
      - 0 (router)
      - 46,282
      - not judged
+   * - t19
+     - top
+     - t12's route, the ECO of ``792e3f6`` (second repair on the router's estimate of every net), one round; s20 views; 8 threads
+     - ``9_final``, GDS, views; not signed off
+     - +5.4
+     - 0
+     - +30.2 SS, +6.4 FF
+     - 0
+     - 0 (router)
+     - not counted
+     - not judged
+   * - t19v
+     - top
+     - t19's route; the VT and final stages of ``5df8236`` (slew by flavour); s20 views and GDS
+     - GDS, views, ``signoff run --record``: **SIGNOFF FAIL** (slack, electrical; clocks open)
+     - +5.4
+     - 0
+     - -12.7 FF
+     - 0
+     - 0 (router)
+     - 46,901
+     - not judged
+   * - t20
+     - top
+     - t19's route, a second ECO round (``8_eco2``) of ``792e3f6``, VT stage of ``5df8236``; 6 threads
+     - ``9_final``, GDS, views; not signed off (29 pins over 315 ps)
+     - +14.1
+     - 0
+     - +30.1 SS, +6.0 FF
+     - 0
+     - 0 (router)
+     - not counted
+     - not judged
+   * - s21
+     - shard
+     - s10's route, the ECO of ``792e3f6``; 5 threads
+     - stopped by hand in the ECO's detailed route, when ``ba9a4a7`` changed the stage again
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not counted
+     - not judged
+   * - t21
+     - top
+     - t12's route, the ECO and VT stages of ``ba9a4a7`` (SDC read after the SPEF, 20% capacitance margin); s20 views and GDS; 7 threads
+     - GDS, views, ``signoff run --record``: **SIGNOFF OPEN** (slack, electrical)
+     - +9.1
+     - 0
+     - -8.1 FF (scan modes)
+     - 0
+     - 0 (router)
+     - 46,956
+     - not judged
 
 Records of the runs that decided something are in the files beside this one.

@@ -11,124 +11,147 @@ macros, MBIST through an IEEE 1149.1 TAP and full scan.
 
 ![Top level with the routed shard drawn into each of its eight copies](doc/layout_top.png)
 
-The picture is the routed top (735.8 x 530.3 um) of run t14, signed off as
-run t18, with the routed shard of run s20 (164.2 x 238.7 um) drawn into
-each copy, the south row mirrored: macros in orange, standard cells in blue,
-decaps and fillers left out. The channels between shards are kept free of
-cells. `make picture` draws it from the most advanced databases in `build/`.
+The picture is the routed top (735.8 x 530.3 um) of run t21 with the routed
+shard of run s20 (164.2 x 238.7 um) drawn into each copy, the south row
+mirrored: macros in orange, standard cells in blue, decaps and fillers left
+out. The channels between shards are kept free of cells. `make picture`
+draws it from the most advanced databases in `build/`.
 
 ## Status
 
-The shard is signed off (**SIGNOFF PASS**, run s20); the top is not
-(**SIGNOFF OPEN**, run t18: hold and slew). RTL freeze is declared at commit `0bd70d5` (the specification,
-section RTL freeze); later RTL changes name their reason in the commit. One
-RTL change has followed: the Ethernet parser's later-beat store became a
-packed array (`bb8efeb`), for the rtl check of the top's first sign-off run.
+The shard is signed off (**SIGNOFF PASS**, run s20, built with the ECO stage
+of `daa459d`); the top is not (**SIGNOFF OPEN**, run t21, built with the
+flow of this commit: hold on one scan-mode port path and slew on the sinks of two nets). RTL freeze is declared at commit
+`0bd70d5` (the specification, section RTL freeze); later RTL changes name
+their reason in the commit. One RTL change has followed: the Ethernet
+parser's later-beat store became a packed array (`bb8efeb`), for the rtl
+check of the top's first sign-off run.
 
 Both levels are routed with no violation and no unrouted net, streamed to
 GDS and have had a whole `signoff run --record` in every mode, the top on the
 shard's final views and GDS:
 
 - Shard, run s20: the route of s10 (flow of `fd4c36c` from the power grid
-  on), the ECO stage of `daa459d` (the clock nets that the repair leaves
-  alone keep their route, every other net is routed again, and slew, setup
-  and hold are repaired once more on the new guides) and the VT and final
-  stages. `signoff run --record`: **SIGNOFF PASS**, 27 checks passed, among
-  them slack (+7.2 ps setup at SS, +6.6 ps hold at FF, every mode),
-  electrical (no pin over the 320 ps slew limit at any corner, worst 314.1
-  ps at SS; s15 had 8 pins up to 373 ps), clocks (56.6 ps of clock slew at
-  TT), constrained, IR, DRC, LVS, parasitics, equivalence, the RTL proof,
-  gate-level simulation, mutants and coverage.
-- Top, run t18: the final database of run t14, unchanged (t12's route,
-  commit `5e7badb` from synthesis with the RTL of `bb8efeb`, the first ECO
-  round of `cbe1b8c`, a second round `8_eco2` with the ECO code of
-  `bfe3341`, and the VT and final stages, on the views of s15), with its GDS
-  merged again with s20's shard GDS, signed off on s20's views and GDS.
-  `signoff run --record` (`-j 8`): **SIGNOFF OPEN**, 27 checks passed,
-  among them levels (the shard's run s20 says PASS), setup (+21.8 ps at
-  SS), clocks (59.0 ps of clock slew at TT, limit 60), constrained, IR
-  (1.03% VDD, 1.01% VSS against 1.8%), routing, DRC of the merged GDS (258
-  rules), LVS, rtl, structure, crossings, gate-level simulation (24 of 24),
-  equivalence, mutants (26 of 30, 18 of 20), coverage and power (716.6 mW at
-  TT on the workload). Open under their rows: slack (hold -1.6 ps at FF in
-  func and mbist and -0.8 ps in the scan modes, on learn-port inputs into
-  `u_dispatch.learn_rule_q`) and electrical (two inputs of split clock leaf
-  buffers at 328 ps against 320).
-- The top's ECO stage at `daa459d` has been run once (t17, on t12's route,
-  not signed off): its split leaves leave the shards' column nets alone and
-  have repeaters on long links, and its clock slew at TT read 57.6 ps at
-  worst, but its route missed hold by 14.9 ps at FF on a scan path into the
-  far end of a split leaf (`u_report.taken_last_q[5]`), and a standalone
-  reading found 62 of the top's own pins over the slew limit. A rebuild of
-  the top from this commit gives t17's database, not t14's.
+  on), the ECO stage of `daa459d` and the VT and final stages.
+  `signoff run --record`: **SIGNOFF PASS**, 27 checks passed, among them
+  slack (+7.2 ps setup at SS, +6.6 ps hold at FF, every mode), electrical
+  (no pin over the 320 ps slew limit at any corner, worst 314.1 ps at SS),
+  clocks (56.6 ps of clock slew at TT), constrained, IR, DRC, LVS,
+  parasitics, equivalence, the RTL proof, gate-level simulation, mutants
+  and coverage. The ECO stage has changed since (below), and no shard run
+  has been made with this commit's flow: run s21, with the second repair
+  of `792e3f6`, was stopped in its detailed route when `ba9a4a7` changed
+  the stage again.
+- Top, run t21: t12's route (commit `5e7badb` from synthesis with the RTL
+  of `bb8efeb`), then the ECO and VT stages of `ba9a4a7`, on s20's views
+  and GDS. The ECO's hold session reads the SDC after the extraction, as
+  sign-off does, and buffers the port paths of the scan modes; its first
+  repair works on the extraction with a 20% capacitance margin; every net
+  but the clock nets that the repair leaves alone is routed again; a
+  second repair runs on the router's estimate of every net; the level is
+  routed again in detail. The VT stage gives the drivers of slow pins the
+  SLVT flavour, then swaps flavours for setup and hold. `signoff run
+  --record` (`-j 8`): **SIGNOFF OPEN**, 27 checks
+  passed, among them levels (the shard's run s20 says PASS), setup (+9.1 ps
+  at SS), hold in func and mbist (+0.97 ps at FF), clocks (55.4 ps of clock
+  slew at TT), capacitance, constrained, IR (1.06% VDD, 1.01% VSS against
+  1.8%), routing, DRC of the merged GDS (258 rules), LVS, rtl, structure,
+  crossings, gate-level simulation (24 of 24), equivalence, mutants (26 of
+  30, 18 of 20), coverage and power (716.7 mW at TT on the workload). Open
+  under their rows: slack (hold -8.1 ps at FF in the scan modes, one
+  endpoint, `s_axil_wdata[1]` into `u_axil.w_value_q[1]`) and electrical
+  (41 pins over the 320 ps slew limit at FF and 25 at SS, worst 374.4 ps,
+  on the sinks of `net12359` and one other net).
+- Earlier tops, which this commit does not build: t18 (t14's database,
+  the ECO code of `cbe1b8c` and `bfe3341`): SIGNOFF OPEN, hold -1.6 ps at
+  FF on learn-port inputs and two split clock leaf inputs at 328.2 ps;
+  t19v (the ECO of `792e3f6`, the VT stage of `5df8236`): SIGNOFF FAIL,
+  hold -8.4 ps at FF in func and -12.7 ps in the scan modes on port
+  paths, three scan-input buffers at up to 197.2 fF against 184.3, and
+  62.2 ps of clock slew at TT against 60. Their records are in `runs/`.
 
-The project's own checks on the final levels (t18 with s20, run one by one
+What the runs of this commit's parents found (record
+`runs/t19_t20_eco_estimate_and_slew.rst`):
+
+- The ECO's second repair had timed the data nets without wires: reading
+  the kept clock nets' SPEF after the router's estimate removed the
+  estimate of every other net (a probe, `runs/probes/spef_read.tcl`). It
+  now runs on the router's estimate of every net (`792e3f6`).
+- Sign-off counts port delays from the register nearest the mean clock
+  arrival, measured when the SDC is read after its SPEF; the flow read
+  the SDC first and measured without wires, so its port-path hold read up
+  to 15 ps better than sign-off's (t19v). Every stage that reads a SPEF
+  now reads the SDC after it (`ba9a4a7`); in t21 the func and mbist hold
+  misses of t19v are gone.
+- A last repair that routes only the nets it changes does not work with
+  this router: with the other nets' wires kept, the detailed router read
+  some 600,000 violations early in its first iteration, with or without
+  their guides. Not kept.
+
+The project's own checks on the final levels (t21 with s20, run one by one
 as `make signoff` runs them): the scan shift simulation passes all 36
 chains, the scan-input proof passes at both levels, the four-state reset
 simulation passes, the gate-level MBIST simulation passes all 80 macros in
 3,202 core cycles, and the target checks of both levels pass. Flat timing
-annotates every driver; it fails setup by 14.6 ps at SS (TNS -25.1 ps) on
-two paths from `u_dispatch.bus_tag_q[7]` into `u_shard3` and `u_shard7`
-(t14 with s15: -9.7 ps), and hold at FF passes (+6.6 ps). The clock tree
-check fails: flat skew 161.0 ps against 100 and insertion 618.3 ps against
-595 (t12: 573.4 ps), with `u_shard4`'s clock pin at 349.4 ps against its
-330 ps budget. The cause is read: t14's ECO split the H-tree's column net
-of `u_shard4` and put the pin two buffers behind the column buffer, and the
-top's region feeds one buffer, 20 ps later at `u_dispatch`. The ECO of
-`daa459d` no longer splits such a net, but t18 keeps t14's database.
+annotates every driver and passes: setup +5.0 ps at SS, hold +6.6 ps at FF
+(t18 missed setup by 14.6 ps). The clock tree check fails skew only: 134.9
+ps (446.1 to 580.9 ps) against 100, with 91.9 ps of it inside each shard
+copy; insertion is 580.9 ps against 595 and every shard clock pin meets its
+330 ps budget (299.6 to 309.3 ps). The shard's own checks come from s20.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | core clock, shard | 0.937 ns at SS with 5% OCV | +7.2 ps setup at SS, +6.6 ps hold at FF, every mode, extracted | `signoff run`, s20 |
-| core clock, top | 0.937 ns at SS with 5% OCV | +21.8 ps setup at SS; hold -1.6 ps at FF in func and mbist and -0.8 ps in the scan modes (learn-port inputs into `u_dispatch.learn_rule_q`). **Miss** | `signoff run`, t18 |
-| flat timing | both netlists, each shard copy's SPEF | setup -14.6 ps at SS (TNS -25.1 ps, two paths into the shards' `in_tag[7]`), hold +6.6 ps at FF, every driver annotated. **Miss** | `make flat-sta`, t18 with s20 |
+| core clock, top | 0.937 ns at SS with 5% OCV | +9.1 ps setup at SS; hold +0.97 ps at FF in func and mbist, -8.1 ps at FF in the scan modes (one port path, `s_axil_wdata[1]` into `u_axil.w_value_q[1]`). **Miss** | `signoff run`, t21 |
+| flat timing | both netlists, each shard copy's SPEF | setup +5.0 ps at SS, hold +6.6 ps at FF, every driver annotated | `make flat-sta`, t21 with s20 |
 | capacity | 8,192 flows | 8,192 slots; first FAILED insert at 70.4% fill (mean of 8 seeds, worst 66.6%), so about 5,770 flows. **Miss** | `make fill` |
 | header interval | at most 4.0 cycles a port | 4.0 | bench `workload` |
 | insert interval | at most 16.0 cycles | 16.0 | bench `workload` |
 | latency | at most 15 cycles | 14 | bench `latency` |
-| MBIST, all 80 macros | within 20,000 core cycles | 3,261 in the RTL bench; 3,202 in the gate-level MBIST simulation of the final netlists (t18 with s20) | bench `mbist`, `make mbist-sim` |
+| MBIST, all 80 macros | within 20,000 core cycles | 3,261 in the RTL bench; 3,202 in the gate-level MBIST simulation of the final netlists (t21 with s20) | bench `mbist`, `make mbist-sim` |
 | cells, shard | planned about 24,000, locked ceiling 48,000 | 31,308 at synthesis (28,661 without buffers and ties); 37,565 in the final database (fillers, decaps and taps aside) | `signoff run`, target check, s20 |
-| cells, top | planned about 18,000, locked ceiling 36,000 | 38,584 at synthesis, 35,346 without buffers; 46,282 routed. **Over the ceiling** | `signoff run`, t18 (t14's database) |
-| SLVT share | at most 32% at each level | shard 4.7%, top 3.9% | target check, s20, t18 |
+| cells, top | planned about 18,000, locked ceiling 36,000 | 38,584 at synthesis, 35,346 without buffers; 46,956 routed. **Over the ceiling** | `signoff run`, target check, t21 |
+| SLVT share | at most 32% at each level | shard 4.7%, top 3.9% | target check, s20, t21 |
 | shard utilization | 52% routed | 52.2% | target check, s20 |
-| top aspect | about 1.4:1 | 1.388:1 (735.8 x 530.3 um) | target check, t18 |
+| top aspect | about 1.4:1 | 1.388:1 (735.9 x 530.3 um) | target check, t21 |
 | channels | at most 12 um | 11.79 um in the shard, 10.08 um between shards | target check |
-| insertion delay | 595 ps flat; 330 ps to a shard pin and 210 ps inside | flat 618.3 ps over 61,122 flops. **Miss**; the AXI4-Lite tree 545.9 ps (limit 714); shard pins 293.8 to 349.4 ps at SS, u_shard4 over its 330 ps; inside the shard 229.5 ps mean (s13, the tree that s15 and s20 keep). **Over the shard's share** | `make clock-check`, t18 with s20 |
-| skew | 100 ps flat, 50 ps inside a shard | flat 161.0 ps (457.3 to 618.3 ps); 91.9 ps inside each shard copy in the flat reading. **Miss** | `make clock-check`, t18 with s20 |
-| scan | 4 chains a level, within 2%, lockups | shard 4 x 1,640/1,641 (0.06%); top 2,220/2,220/2,220/2,221 (0.05%) with 1 lockup latch; the shift simulation passes all 36 chains of the final netlists | target check, scan shift, t18 with s20 |
-| IR drop | 0.6% shard, 1.8% top | shard 0.425% VDD, 0.364% VSS (s20); top 1.03% VDD, 1.01% VSS (t18) | `signoff run`, s20, t18 |
-| DRC, LVS, antennas | clean | shard DRC and LVS clean (the kit has no antenna rules); top DRC (258 rules) and LVS clean, no routing short | `signoff run`, s20, t18 |
-| coverage | 90% of lines and branches | 99.38% lines, 99.35% branches of the shard's run; 99.54% lines, 96.89% branches of the top's run | `signoff run`, s20, t18 |
-| mutants | 26 of 30 and 14 of 20 | shard 29 of 30 and 19 of 20; top 26 of 30 and 18 of 20 | `signoff run`, s20, t18 |
+| insertion delay | 595 ps flat; 330 ps to a shard pin and 210 ps inside | flat 580.9 ps over 61,122 flops; the AXI4-Lite tree 545.3 ps (limit 714); shard pins 299.6 to 309.3 ps at SS; inside the shard 229.5 ps mean (s13, the tree that s15 and s20 keep). **Over the shard's share** | `make clock-check`, t21 with s20 |
+| skew | 100 ps flat, 50 ps inside a shard | flat 134.9 ps (446.1 to 580.9 ps); 91.9 ps inside each shard copy in the flat reading. **Miss** | `make clock-check`, t21 with s20 |
+| scan | 4 chains a level, within 2%, lockups | shard 4 x 1,640/1,641 (0.06%); top 2,220/2,220/2,220/2,221 (0.05%) with 1 lockup latch; the shift simulation passes all 36 chains of the final netlists | target check, scan shift, t21 with s20 |
+| IR drop | 0.6% shard, 1.8% top | shard 0.425% VDD, 0.364% VSS (s20); top 1.06% VDD, 1.01% VSS (t21) | `signoff run`, s20, t21 |
+| DRC, LVS, antennas | clean | shard DRC and LVS clean (the kit has no antenna rules); top DRC (258 rules) and LVS clean, no routing short | `signoff run`, s20, t21 |
+| coverage | 90% of lines and branches | 99.38% lines, 99.35% branches of the shard's run; 99.54% lines, 96.89% branches of the top's run | `signoff run`, s20, t21 |
+| mutants | 26 of 30 and 14 of 20 | shard 29 of 30 and 19 of 20; top 26 of 30 and 18 of 20 | `signoff run`, s20, t21 |
 
-The shard's figures come from run s20 and those of the top from run t18
-(t14's database; sources named above; the records are in `runs/`); the
-bench figures from both runs and from CI. CI's runs on clean clones of
-`daa459d` and `013d773` passed (8 passed, 0 failed, 13 and 12 minutes,
-empty HOME); later commits change only documents.
+The shard's figures come from run s20 and those of the top from run t21
+(sources named above; the records are in `runs/`); the bench figures from
+both runs and from CI. CI's run on a clean clone of this commit: see the
+line below once it has run.
 
 ### Open items
 
-- Top, t18: hold misses by 1.6 ps at FF in func and mbist and by 0.8 ps in
-  the scan modes, on learn-port inputs, whose register is clocked 20 ps
-  later than in t12 because t14's ECO split the column net that also feeds
-  the top's region trees. Two inputs of split clock leaf buffers are at 328
-  ps against the 320 ps slew limit: 160 and 170 um links of the split
-  chains, routed on M2. The ECO of `daa459d` mends both causes, but its one
-  run on the top (t17) missed hold by 14.9 ps at FF on a scan path into the
-  far end of a split leaf, and a standalone reading found 62 of the top's
-  own pins over the slew limit (cause not read); no second round has been
-  run on it. A rebuild of the top from this commit gives t17, not t14.
-- The ECO's second repair reads the kept clock nets' SPEF after the
-  router's estimate; right after that read the timer reads far lighter
-  data nets than the guides give (s20: +140.1 ps of setup at SS), and
-  whether the repairs then see the router's parasitics is not settled.
+- Top, t21: 41 pins over the 320 ps slew limit at FF (25 at SS), up to
+  374.4 ps, on the sinks of `net12359` (an LVT BUFx10 from placement with
+  79 sinks, which the VT stage took to SLVT) and of one other net. The
+  ECO's second repair, on the router's estimate, does not buffer the net,
+  and the new route leaves it slow; t19 had it under the limit, t17, t20
+  and t21 not. Hold misses by 8.1 ps at FF in the scan modes on
+  the port path from `s_axil_wdata[1]`: the hold session buffers such paths
+  to 10 ps on the old route, and the new route takes this one back under
+  zero. Neither has a fix in the flow yet.
+- The ECO's global-route estimate reads far worse than the extraction on
+  the top (t19 and t21: hold -136 ps at SS and -108 ps at FF, where the
+  extraction ahead of it read +13.8 and +0.7 ps), and the second repair
+  then puts 650 hold buffers in; which paths read so is not known.
+- No shard run has been made with this commit's flow. A rebuild from a
+  clean checkout runs the shard's ECO anew, so its views change, and then
+  the top from its floorplan, since every top stage depends on them; t21
+  took t12's route and stages with `make -o`. Neither rebuild has been run
+  with this commit's flow.
 - The shard's tree is over its shares of insertion and skew (row
   `shard_clock_budget`).
-- Flat timing (t18 with s20): setup -14.6 ps at SS on two top-to-shard
-  paths that the top's sign-off, on the shard's timing views, reads as met.
-  The flat clock check misses skew (161.0 ps against 100) and insertion
-  (618.3 ps against 595; 573.4 ps before t14's ECO rounds).
+- Flat timing (t21 with s20): setup and hold pass; the flat clock check
+  misses skew (134.9 ps against 100).
 - The table cannot hold 8,192 flows: a two-way table of two-slot buckets stops
   placing near 70% fill with 16 moves. This is a property of the structure
   that the plan fixes, listed as `capacity_flows`.
