@@ -96,7 +96,8 @@ proc vt_swap_setup {margin max_rounds} {
 # The ECO's new route can leave the far sinks of a net a few ps over the
 # 320 ps limit that sign-off reads at every corner, and this stage is the
 # first to read that route's parasitics (run t19: 6 of the 34 sinks of
-# net12376, driven by an LVT BUFx5, up to 324.9 ps at SS). The driver of
+# net12376, driven by an LVT BUFx5, up to 324.9 ps; the timer gives each
+# pin the larger slew of SS and FF, and FF can read higher). The driver of
 # each net with a pin over vt_slew_limit takes the SLVT flavour, which
 # drives harder from the same footprint and pins. The flow's extraction
 # reads the slews that sign-off reads (t18: 328.2 ps at the same pin in

@@ -43,7 +43,7 @@ Changes
 
 - ``792e3f6``: the second repair times every net, the kept clock nets
   too, by ``estimate_parasitics -global_routing``; the SPEF read and its
-  helper ``spef_only`` go.
+  procedure ``spef_only`` go.
 - ``5df8236``: the VT stage, ahead of its setup rounds, gives the driver of
   each net with a standard-cell pin over 315 ps (5 ps under sign-off's
   limit) the SLVT flavour, in one round that is undone where setup at SS or
@@ -116,7 +116,7 @@ not shown:
         input1017/Y 194.2 fF (at most 184.3)
 
 - Hold on port paths. The SDC counts port delays from the register
-  nearest the mean clock arrival, which sign-off's helper measures when
+  nearest the mean clock arrival, which sign-off's at_mean_arrival measures when
   the SDC is read; sign-off reads its SPEF first, every stage of the flow
   read the SDC first and so measured without wires. Sign-off took
   ``u_dispatch.bus_key_q[236]`` as reference, whose clock comes 50 ps
