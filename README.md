@@ -21,7 +21,7 @@ draws it from the most advanced databases in `build/`.
 
 The shard is signed off (**SIGNOFF PASS**, run s20, built with the ECO stage
 of `daa459d`); the top is not (**SIGNOFF OPEN**, run t21, built with the
-flow of this commit: hold on one scan-mode port path and slew on the sinks of two nets). RTL freeze is declared at commit
+flow of `ba9a4a7`, this commit's but for comments: hold on one scan-mode port path and slew on the sinks of two nets). RTL freeze is declared at commit
 `0bd70d5` (the specification, section RTL freeze); later RTL changes name
 their reason in the commit. One RTL change has followed: the Ethernet
 parser's later-beat store became a packed array (`bb8efeb`), for the rtl
@@ -125,8 +125,10 @@ copy; insertion is 580.9 ps against 595 and every shard clock pin meets its
 
 The shard's figures come from run s20 and those of the top from run t21
 (sources named above; the records are in `runs/`); the bench figures from
-both runs and from CI. CI's run on a clean clone of this commit: see the
-line below once it has run.
+both runs and from CI. CI's run on a clean clone of `c025eaa` passed (8
+passed, 0 failed, 12 minutes, empty HOME); later commits change only
+comments and documents. t21 ran the flow of `ba9a4a7`, which differs from
+this commit's in comments only.
 
 ### Open items
 
