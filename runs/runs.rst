@@ -483,6 +483,28 @@ commit.
      - 0 (router)
      - 46,901
      - not judged
+   * - t17f
+     - top
+     - t17's ECO route, a last repair stage that routes only what it changes (every other net's wire and guide kept; never committed); 6 threads
+     - stopped by hand 40% into the detailed route's first iteration (1,283,790 violations, 24 GB)
+     - +17.3 before the repair
+     - 0
+     - -14.9 FF before the repair
+     - not judged
+     - not reached
+     - not counted
+     - not judged
+   * - t19f
+     - top
+     - t19's ECO route, the same stage with the unchanged nets' guides cleared (837 guides left); 6 threads
+     - stopped by hand 20% into the detailed route's first iteration (677,359 violations)
+     - -13.6 before the repair
+     - 0
+     - +6.4 FF before the repair
+     - not judged
+     - not reached
+     - not counted
+     - not judged
    * - t20
      - top
      - t19's route, a second ECO round (``8_eco2``) of ``792e3f6``, VT stage of ``5df8236``; 6 threads

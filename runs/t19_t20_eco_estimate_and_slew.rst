@@ -155,7 +155,7 @@ Tries that were not kept
 ------------------------
 
 - A last repair on the routed database that routes only what it changes
-  (a stage ``8_fix`` after the ECO, never committed): extraction,
+  (a stage ``8_fix`` after the ECO, never committed; rows t17f and t19f): extraction,
   ``repair_design`` and ``repair_timing -hold`` with ``global_route
   -start_incremental``, legalization of the changed cells, the wires of
   the changed nets destroyed, ``global_route -end_incremental``, then
