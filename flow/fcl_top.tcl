@@ -144,12 +144,16 @@ set clock_balance_tolerance 5.0
 # Children whose wire from their tree buffer takes more than this at SS
 # get a repeater of their own.
 set clock_wire_limit 25.0
-# The regions aim at the shards' latest flop at the tree's estimate.
-# Extraction brought the region flops 85 ps earlier than that estimate and
-# the shard pins 56 ps (run t21), and the global route's estimate brought
-# the regions 100 ps earlier (t22), so they land 30 to 45 ps inside the
-# shards' window, and no later flop adds to the flat insertion.
-set region_clock_offset 0.0
+# The regions aim at the shards' latest flop at the tree's estimate, moved
+# by this offset. Extraction brought the region flops 85 ps earlier than
+# that estimate and the shard pins 56 ps (run t21); at global route the
+# regions came 100 ps earlier (t22) and the pins 75 to 87 ps (t23), which
+# with an offset of 0 left the regions' flops at 529.1 to 602.9 ps and the
+# shards' at about 490 to 582 ps (pins 273 to 285 ps plus the view's 297.5
+# ps and the shard tree's 80 ps of skew), so the regions ended 20 ps past
+# the shards' latest flop. An offset of -40 ps puts their 74 ps of spread
+# inside the shards' window.
+set region_clock_offset -40.0
 set cts_other_nets {axil_clk tap_tck}
 set clock_port_feeds {tap_tck}
 

@@ -3,26 +3,20 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/clock.tcl
 source [file dirname [info script]]/nets.tcl
+source [file dirname [info script]]/vt_swaps.tcl
 
-# The routed database is the ECO stage's where the level has one
+# The routed database is the fix stage's, or the ECO stage's where the
+# level has no fix stage
 read_db $build/$::env(ROUTED_STAGE).odb
 set block [ord::get_db_block]
 rename_nets_apart
 
-# Threshold flavours chosen by the VT stage
-# The list names each cell and its new master; a cell swapped so keeps its
-# place, pins and wires.
+# Threshold flavours chosen by the VT stage, where the fix stage has not
+# made them already
 read_timing_views {slow fast}
-set swaps 0
-set in [open $build/8_vt.tsv]
-foreach line [split [read $in] \n] {
-  if {[llength $line] == 2} {
-    replace_cell {*}$line
-    incr swaps
-  }
+if {$::env(FINAL_SWAPS)} {
+  apply_vt_swaps $build/8_vt.tsv
 }
-close $in
-utl::info FLW 183 "$swaps cells take the flavour that the VT stage chose"
 
 # Fill cells
 # Each threshold flavour has its own implant, so a gap is filled with the

@@ -47,35 +47,35 @@ $(BUILD)/3_pdn.odb: $(STAMP_DIR)/3_pdn.sha256
 	$(OPENROAD_RUN) -log $(BUILD)/logs/3_pdn.log flow/pdn.tcl
 
 # Global placement
-$(STAMP_DIR)/4_gplace.sha256: $(BUILD)/3_pdn.odb $(SDC_FILES) flow/place.tcl $(PNR_COMMON) FORCE
+$(STAMP_DIR)/4_gplace.sha256: $(BUILD)/3_pdn.odb $(SDC_FILES) flow/place.tcl $(PNR_COMMON) $(LEVEL_VIEWS) FORCE
 	$(write_stamp)
 
 $(BUILD)/4_gplace.odb: $(STAMP_DIR)/4_gplace.sha256
 	PLACE_STEP=global $(OPENROAD_RUN) -log $(BUILD)/logs/4_gplace.log flow/place.tcl
 
 # Repair and detailed placement
-$(STAMP_DIR)/5_place.sha256: $(BUILD)/4_gplace.odb $(SDC_FILES) flow/place.tcl $(PNR_COMMON) FORCE
+$(STAMP_DIR)/5_place.sha256: $(BUILD)/4_gplace.odb $(SDC_FILES) flow/place.tcl $(PNR_COMMON) $(LEVEL_VIEWS) FORCE
 	$(write_stamp)
 
 $(BUILD)/5_place.odb: $(STAMP_DIR)/5_place.sha256
 	PLACE_STEP=detail $(OPENROAD_RUN) -log $(BUILD)/logs/5_place.log flow/place.tcl
 
 # Clock tree and repair at both corners
-$(STAMP_DIR)/6_cts.sha256: $(BUILD)/5_scan.odb $(SDC_FILES) flow/cts.tcl flow/clock.tcl $(PNR_COMMON) FORCE
+$(STAMP_DIR)/6_cts.sha256: $(BUILD)/5_scan.odb $(SDC_FILES) flow/cts.tcl flow/clock.tcl $(PNR_COMMON) $(LEVEL_VIEWS) FORCE
 	$(write_stamp)
 
 $(BUILD)/6_cts.odb: $(STAMP_DIR)/6_cts.sha256
 	$(OPENROAD_RUN) -log $(BUILD)/logs/6_cts.log flow/cts.tcl
 
 # Global routing with antenna repair
-$(STAMP_DIR)/7_groute.sha256: $(BUILD)/6_cts.odb $(SDC_FILES) flow/groute.tcl flow/clock.tcl $(PNR_COMMON) FORCE
+$(STAMP_DIR)/7_groute.sha256: $(BUILD)/6_cts.odb $(SDC_FILES) flow/groute.tcl flow/clock.tcl $(PNR_COMMON) $(LEVEL_VIEWS) FORCE
 	$(write_stamp)
 
 $(BUILD)/7_groute.odb: $(STAMP_DIR)/7_groute.sha256
 	$(OPENROAD_RUN) -log $(BUILD)/logs/7_groute.log flow/groute.tcl
 
 # Detailed routing
-$(STAMP_DIR)/8_route.sha256: $(BUILD)/7_groute.odb $(SDC_FILES) flow/route.tcl flow/clock.tcl $(PNR_COMMON) FORCE
+$(STAMP_DIR)/8_route.sha256: $(BUILD)/7_groute.odb $(SDC_FILES) flow/route.tcl flow/clock.tcl $(PNR_COMMON) $(LEVEL_VIEWS) FORCE
 	$(write_stamp)
 
 $(BUILD)/8_route.odb: $(STAMP_DIR)/8_route.sha256
@@ -96,7 +96,16 @@ ECO_LEVELS ?= fcl_shard fcl_top
 # ps after the VT stage, where t19's one round, with the VT stage's flavour
 # swaps, left none over 320 ps (t19v).
 ECO2_LEVELS ?=
-ROUTED_STAGE := $(if $(filter $(LEVEL),$(ECO2_LEVELS)),8_eco2,$(if $(filter $(LEVEL),$(ECO_LEVELS)),8_eco,8_route))
+ECO_STAGE_OUT := $(if $(filter $(LEVEL),$(ECO2_LEVELS)),8_eco2,$(if $(filter $(LEVEL),$(ECO_LEVELS)),8_eco,8_route))
+# Levels in FIX_LEVELS take the fix stage on that route, with the VT
+# stage's flavours: the last hold repair in each sign-off mode on the
+# route's extraction, with setup, slew and capacitance in the modes that
+# the level names, and a route of only the nets that it changed
+# (flow/fix.tcl). The VT stage reads the ECO's route, and the fix stage
+# makes its swaps, so that the hold repair of every mode sees the final
+# flavours; without the fix stage, the final stage makes them.
+FIX_LEVELS ?= fcl_shard fcl_top
+ROUTED_STAGE := $(if $(filter $(LEVEL),$(FIX_LEVELS)),8_fix,$(ECO_STAGE_OUT))
 export ROUTED_STAGE
 
 .PHONY: eco eco2
@@ -106,35 +115,46 @@ eco2: $(BUILD)/8_eco2.odb
 # Both rounds run the same scripts
 ECO_SCRIPTS := flow/eco.tcl flow/eco_route.tcl flow/eco_hold.tcl flow/nets.tcl flow/clock.tcl
 
-$(STAMP_DIR)/8_eco.sha256: $(BUILD)/8_route.odb $(SDC_FILES) $(ECO_SCRIPTS) $(PNR_COMMON) FORCE
+$(STAMP_DIR)/8_eco.sha256: $(BUILD)/8_route.odb $(SDC_FILES) $(ECO_SCRIPTS) $(PNR_COMMON) $(LEVEL_VIEWS) FORCE
 	$(write_stamp)
 
 $(BUILD)/8_eco.odb: $(STAMP_DIR)/8_eco.sha256
 	$(OPENROAD_RUN) -log $(BUILD)/logs/8_eco.log flow/eco.tcl
 
-$(STAMP_DIR)/8_eco2.sha256: $(BUILD)/8_eco.odb $(SDC_FILES) $(ECO_SCRIPTS) $(PNR_COMMON) FORCE
+$(STAMP_DIR)/8_eco2.sha256: $(BUILD)/8_eco.odb $(SDC_FILES) $(ECO_SCRIPTS) $(PNR_COMMON) $(LEVEL_VIEWS) FORCE
 	$(write_stamp)
 
 $(BUILD)/8_eco2.odb: $(STAMP_DIR)/8_eco2.sha256
 	ECO_STAGE=8_eco2 ECO_INPUT=8_eco $(OPENROAD_RUN) -log $(BUILD)/logs/8_eco2.log flow/eco.tcl
+
+.PHONY: fix
+fix: $(BUILD)/8_fix.odb
+
+FIX_SCRIPTS := flow/fix.tcl flow/fix_mode.tcl flow/fix_route.tcl flow/fix_settings.tcl flow/vt_swaps.tcl flow/nets.tcl flow/clock.tcl
+
+$(STAMP_DIR)/8_fix.sha256: $(BUILD)/$(ECO_STAGE_OUT).odb $(BUILD)/8_vt.tsv $(SDC_FILES) $(FIX_SCRIPTS) $(PNR_COMMON) $(LEVEL_VIEWS) FORCE
+	$(write_stamp)
+
+$(BUILD)/8_fix.odb: $(STAMP_DIR)/8_fix.sha256
+	FIX_INPUT_STAGE=$(ECO_STAGE_OUT) FIX_SWAPS=$(BUILD)/8_vt.tsv $(OPENROAD_RUN) -log $(BUILD)/logs/8_fix.log flow/fix.tcl
 
 # Setup repair by threshold flavour on extracted parasitics: a list of swaps
 # that the final stage makes
 .PHONY: vt
 vt: $(BUILD)/8_vt.tsv
 
-$(STAMP_DIR)/8_vt.sha256: $(BUILD)/$(ROUTED_STAGE).odb $(SDC_FILES) flow/vt.tcl flow/nets.tcl flow/clock.tcl $(PNR_COMMON) FORCE
+$(STAMP_DIR)/8_vt.sha256: $(BUILD)/$(ECO_STAGE_OUT).odb $(SDC_FILES) flow/vt.tcl flow/nets.tcl flow/clock.tcl $(PNR_COMMON) $(LEVEL_VIEWS) FORCE
 	$(write_stamp)
 
 $(BUILD)/8_vt.tsv: $(STAMP_DIR)/8_vt.sha256
-	$(OPENROAD_RUN) -log $(BUILD)/logs/8_vt.log flow/vt.tcl
+	VT_INPUT_STAGE=$(ECO_STAGE_OUT) $(OPENROAD_RUN) -log $(BUILD)/logs/8_vt.log flow/vt.tcl
 
 # Final database, DEF, netlist and extracted parasitics
-$(STAMP_DIR)/9_final.sha256: $(BUILD)/$(ROUTED_STAGE).odb $(BUILD)/8_vt.tsv $(SDC_FILES) flow/final.tcl flow/nets.tcl flow/clock.tcl $(PNR_COMMON) FORCE
+$(STAMP_DIR)/9_final.sha256: $(BUILD)/$(ROUTED_STAGE).odb $(BUILD)/8_vt.tsv $(SDC_FILES) flow/final.tcl flow/vt_swaps.tcl flow/nets.tcl flow/clock.tcl $(PNR_COMMON) $(LEVEL_VIEWS) FORCE
 	$(write_stamp)
 
 $(BUILD)/9_final.odb: $(STAMP_DIR)/9_final.sha256
-	$(OPENROAD_RUN) -log $(BUILD)/logs/9_final.log flow/final.tcl
+	FINAL_SWAPS=$(if $(filter $(LEVEL),$(FIX_LEVELS)),0,1) $(OPENROAD_RUN) -log $(BUILD)/logs/9_final.log flow/final.tcl
 
 $(BUILD)/9_final.def $(BUILD)/9_final.v $(BUILD)/9_final.spef: $(BUILD)/9_final.odb ;
 

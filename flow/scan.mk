@@ -4,7 +4,7 @@
 
 scan: $(BUILD)/5_scan.odb
 
-$(STAMP_DIR)/5_scan.sha256: $(BUILD)/5_place.odb $(SDC_FILES) flow/scan.tcl $(PNR_COMMON) FORCE
+$(STAMP_DIR)/5_scan.sha256: $(BUILD)/5_place.odb $(SDC_FILES) flow/scan.tcl $(PNR_COMMON) $(LEVEL_VIEWS) FORCE
 	$(write_stamp)
 
 $(BUILD)/5_scan.odb: $(STAMP_DIR)/5_scan.sha256

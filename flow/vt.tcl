@@ -1,11 +1,12 @@
-# Setup repair by threshold flavour on extracted parasitics of the routed
-# database. Writes the list of swaps for the final stage.
+# Setup repair by threshold flavour on extracted parasitics of the ECO's
+# routed database. Writes the list of swaps, which the fix stage makes on
+# the levels that have one, and the final stage on the others.
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/clock.tcl
 source [file dirname [info script]]/nets.tcl
 
-read_db $build/$::env(ROUTED_STAGE).odb
+read_db $build/$::env(VT_INPUT_STAGE).odb
 rename_nets_apart
 
 # Extraction, as in the final stage
@@ -67,9 +68,11 @@ proc set_flavours {cells which} {
 # extracted. Each round swaps the RVT and LVT logic cells on the paths that
 # miss setup at SS by the margin; a round that would break hold at FF is
 # undone and ends the repair. New buffers would need a new route, and a
-# new route loses what a repair on the old wires gained (run s10), so this
-# is the last repair. The shard's run s13: 39 cells took it from -40.8 ps
-# to +6.7 ps at SS with hold at FF unchanged.
+# new route of the whole level loses what a repair on the old wires gained
+# (run s10), so the swaps come ahead of the fix stage, whose repairs in
+# each sign-off mode see them and route only the nets that they change.
+# The shard's run s13: 39 cells took it from -40.8 ps to +6.7 ps at SS
+# with hold at FF unchanged.
 set vt_setup_margin 5.0
 set vt_max_rounds 20
 proc vt_swap_setup {margin max_rounds} {

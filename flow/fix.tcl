@@ -1,0 +1,75 @@
+# Fix stage: the last repair, on the final route's extraction, in each
+# sign-off mode in turn, then a route of only the nets that it changed.
+#
+# Each mode has a session of its own (flow/fix_mode.tcl), since the
+# sign-off SDC is read once a session, after the SPEF. The sessions chain
+# their databases in the order of fix_modes, the last being func, so that
+# its setup repair sees every hold buffer of the others. The route runs in
+# a session of its own (flow/fix_route.tcl): an extraction in the router's
+# session rewrites the wires, which the router then misreads. Where the
+# router stops on a pin without an access point (DRT-1231), the pin's net
+# loses its wire too and the route is run again, up to fix_route_attempts
+# times.
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/fix_settings.tcl
+
+set input $build/$::env(FIX_INPUT_STAGE).odb
+set out [open $build/reports/8_fix.rpt w]
+close $out
+# The first session makes the VT stage's flavour swaps.
+set swaps [list FIX_SWAPS=$::env(FIX_SWAPS)]
+unset ::env(FIX_SWAPS)
+foreach mode $fix_modes {
+  set output $build/tmp/8_fix_$mode.odb
+  exec -ignorestderr env {*}$swaps FIX_MODE=$mode FIX_INPUT=$input FIX_OUTPUT=$output \
+    openroad -no_init -no_splash -threads $::env(THREADS) -exit \
+    -log $build/logs/8_fix_$mode.log $flow_dir/fix_mode.tcl >@ stdout
+  set input $output
+  set swaps {}
+  set in [open [file rootname $output].txt]
+  set changed [llength [split [string trim [read $in]] \n]]
+  close $in
+  set out [open $build/reports/8_fix.rpt a]
+  puts $out "$mode: $changed changed nets (reports/8_fix_$mode.rpt)"
+  close $out
+}
+
+set pins_file $build/tmp/8_fix_clear_pins.txt
+close [open $pins_file w]
+set pins {}
+for {set attempt 1} {$attempt <= $fix_route_attempts} {incr attempt} {
+  set log $build/logs/8_fix_route_$attempt.log
+  set failed [catch {
+    exec -ignorestderr env FIX_INPUT=$input FIX_CLEAR_PINS=$pins_file \
+      openroad -no_init -no_splash -threads $::env(THREADS) -exit \
+      -log $log $flow_dir/fix_route.tcl >@ stdout
+  } message]
+  if {!$failed} {
+    break
+  }
+  # Only pins without access points are mended by another attempt.
+  set in [open $log]
+  set text [read $in]
+  close $in
+  set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  set new {}
+  foreach {- pin} $found {
+    if {$pin ni $pins} {
+      lappend new $pin
+    }
+  }
+  if {[llength $new] == 0} {
+    utl::error FLW 197 "the fix stage's route failed, see $log: $message"
+  }
+  lappend pins {*}$new
+  set out [open $pins_file w]
+  puts $out [join $pins \n]
+  close $out
+  set out [open $build/reports/8_fix.rpt a]
+  puts $out "route attempt $attempt stopped on pins without access points: $new"
+  close $out
+}
+if {$failed} {
+  utl::error FLW 198 "the fix stage's route failed $fix_route_attempts times, see $build/reports/8_fix.rpt"
+}
