@@ -1,15 +1,18 @@
 # Fix stage: the last repair, on the final route's extraction, in each
 # sign-off mode in turn, then a route of only the nets that it changed.
 #
-# Each mode has a session of its own (flow/fix_mode.tcl), since the
-# sign-off SDC is read once a session, after the SPEF. The sessions chain
+# Each mode has two sessions of its own (flow/fix_mode.tcl), one for the
+# extraction and one for the repair, since the sign-off SDC is read once a
+# session, after the SPEF, and a database written after an extraction
+# misleads the router. The sessions chain
 # their databases in the order of fix_modes, the last being func, so that
 # its setup repair sees every hold buffer of the others. The route runs in
 # a session of its own (flow/fix_route.tcl): an extraction in the router's
 # session rewrites the wires, which the router then misreads. Where the
 # router stops on a pin without an access point (DRT-1231), the pin's net
 # loses its wire too and the route is run again, up to fix_route_attempts
-# times.
+# times. A failure that names no pin makes the next attempt route every
+# net again along its guides.
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/fix_settings.tcl
@@ -22,9 +25,11 @@ set swaps [list FIX_SWAPS=$::env(FIX_SWAPS)]
 unset ::env(FIX_SWAPS)
 foreach mode $fix_modes {
   set output $build/tmp/8_fix_$mode.odb
-  exec -ignorestderr env {*}$swaps FIX_MODE=$mode FIX_INPUT=$input FIX_OUTPUT=$output \
-    openroad -no_init -no_splash -threads $::env(THREADS) -exit \
-    -log $build/logs/8_fix_$mode.log $flow_dir/fix_mode.tcl >@ stdout
+  foreach step {extract repair} {
+    exec -ignorestderr env {*}$swaps FIX_STEP=$step FIX_MODE=$mode FIX_INPUT=$input FIX_OUTPUT=$output \
+      openroad -no_init -no_splash -threads $::env(THREADS) -exit \
+      -log $build/logs/8_fix_${mode}_$step.log $flow_dir/fix_mode.tcl >@ stdout
+  }
   set input $output
   set swaps {}
   set in [open [file rootname $output].txt]
@@ -38,17 +43,18 @@ foreach mode $fix_modes {
 set pins_file $build/tmp/8_fix_clear_pins.txt
 close [open $pins_file w]
 set pins {}
+set all_wires 0
 for {set attempt 1} {$attempt <= $fix_route_attempts} {incr attempt} {
   set log $build/logs/8_fix_route_$attempt.log
   set failed [catch {
-    exec -ignorestderr env FIX_INPUT=$input FIX_CLEAR_PINS=$pins_file \
+    exec -ignorestderr env FIX_INPUT=$input FIX_CLEAR_PINS=$pins_file FIX_ALL_WIRES=$all_wires \
       openroad -no_init -no_splash -threads $::env(THREADS) -exit \
       -log $log $flow_dir/fix_route.tcl >@ stdout
   } message]
   if {!$failed} {
     break
   }
-  # Only pins without access points are mended by another attempt.
+  # A pin without an access point is mended by routing its net again.
   set in [open $log]
   set text [read $in]
   close $in
@@ -60,7 +66,16 @@ for {set attempt 1} {$attempt <= $fix_route_attempts} {incr attempt} {
     }
   }
   if {[llength $new] == 0} {
-    utl::error FLW 197 "the fix stage's route failed, see $log: $message"
+    # A failure that names no pin, such as the router's crash of run
+    # s26, leaves one way: every wire drawn again along the guides.
+    if {$all_wires} {
+      utl::error FLW 197 "the fix stage's route failed, see $log: $message"
+    }
+    set all_wires 1
+    set out [open $build/reports/8_fix.rpt a]
+    puts $out "route attempt $attempt failed without naming a pin ($message); the next routes every net along its guides"
+    close $out
+    continue
   }
   lappend pins {*}$new
   set out [open $pins_file w]

@@ -1,7 +1,9 @@
 # Last repair in one sign-off mode, on the final route's extraction
 #
-# One session of the fix stage (flow/fix.tcl): reads FIX_INPUT, extracts
-# it, reads the SDC in the mode FIX_MODE after the SPEF as sign-off does,
+# Two sessions of the fix stage (flow/fix.tcl) for each mode: with
+# FIX_STEP extract, one reads FIX_INPUT and writes its extraction; with
+# FIX_STEP repair, the other reads FIX_INPUT and that SPEF, then the SDC in
+# the mode FIX_MODE after the SPEF as sign-off does,
 # repairs hold in that mode and, in the modes of fix_setup_modes, slew,
 # capacitance and setup too, then legalizes only new and changed cells.
 # Every net that the repair changed loses its wire and guides, so that the
@@ -22,6 +24,7 @@ source [file dirname [info script]]/vt_swaps.tcl
 
 set mode $::env(FIX_MODE)
 set output $::env(FIX_OUTPUT)
+set spef [file rootname $output].spef
 read_db $::env(FIX_INPUT)
 read_timing_views {slow fast}
 if {[info exists ::env(FIX_SWAPS)]} {
@@ -32,11 +35,18 @@ set_dont_use_cells
 set block [ord::get_db_block]
 rename_nets_apart
 
-file mkdir $build/tmp
-set spef [file rootname $output].spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $spef
+# The extraction runs in a session of its own, which writes only the SPEF:
+# it rewrites the wires in the database, and a database written after it
+# made the detailed router of the fix stage's route read 865,950
+# violations at half of its first pass (run s26), as the earlier tries of
+# an incremental route had.
+if {$::env(FIX_STEP) eq "extract"} {
+  file mkdir $build/tmp
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  exit
+}
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 set ::clock_tree_built 1

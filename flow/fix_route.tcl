@@ -7,6 +7,8 @@
 # without an access point on a net that no repair touched (DRT-1231), and
 # routed again with that net, it finishes. The global router routes only
 # the nets without a wire, and the detailed router keeps every other wire.
+# With FIX_ALL_WIRES set, every signal net loses its wire and the detailed
+# router draws the level again along the guides.
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/nets.tcl
@@ -43,6 +45,18 @@ if {[file exists $::env(FIX_CLEAR_PINS)]} {
     lappend cleared [$net getName]
   }
   close $in
+}
+# The last attempt, after a failure that names no pin, routes every net
+# again along the guides, as the ECO's route does.
+if {[info exists ::env(FIX_ALL_WIRES)] && $::env(FIX_ALL_WIRES)} {
+  set all 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr all
+    }
+  }
+  utl::info FLW 199 "every signal net loses its wire: $all nets, routed again along their guides"
 }
 set unrouted [unrouted_nets]
 utl::info FLW 195 "[llength $unrouted] nets to route, [llength $cleared] of them for pins without access: $cleared"
