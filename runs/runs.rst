@@ -661,12 +661,45 @@ commit.
      - not read
    * - t23
      - top
-     - ``2bb4dc2`` from synthesis on s24's views, 8 threads; running
+     - ``2bb4dc2`` from synthesis on s24's views, 8 threads; its ECO, carried on by ``56a11ee``'s flow, was stopped in the ECO's detailed route once the fix stage was written
+     - ``8_route``
+     - +5.0 (global route)
+     - 0
+     - +10.1 SS, +9.6 FF (global route)
+     - 0
+     - 0 (router)
+     - not read
+     - not read
+   * - s26
+     - shard
+     - s24's stages to the ECO, then the VT, fix, final, GDS and view stages of ``6667f49``, 6 threads
+     - GDS, views, ``signoff run --record``: see the record
+     - +5.6
+     - 0
+     - +10.0 FF
+     - 0
+     - 0 (router)
+     - not read
+     - 52%
+   * - s27
+     - shard
+     - ``173d0fe`` with the late leaves moved up the tree (working tree), from the floorplan on s24's synthesis, 6 threads; running
      - ``7_groute`` read
-     - +5.0
+     - +20.9
      - 0
-     - +9.6 FF
+     - +19.7 SS, +9.9 FF
      - 0
+     - not run
+     - not read
+     - not read
+   * - t24
+     - top
+     - ``6667f49`` from the floorplan on t23's synthesis and s26's views, 8 threads; running
+     - ``6_cts`` read
+     - -3.2
+     - -0.005
+     - -53.1 FF (before the global route stage's repair)
+     - not run
      - not run
      - not read
      - not read

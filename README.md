@@ -19,30 +19,27 @@ draws it from the most advanced databases in `build/`.
 
 ## Status
 
-Neither level is signed off. The shard is **SIGNOFF OPEN** in run s24, the
-first shard built end to end by the committed flow (from `c5376e4`, with
-the VT stage of `855ba20`; every later commit leaves the shard's stages as
-they were): 27 checks passed, and setup misses by 13.1 ps at SS on one
-path in func and mbist. The top's last sign-off run is t21 (**SIGNOFF
-OPEN**, the flow of `ba9a4a7` on t12's route and s20's views): hold
--8.1 ps at FF on one scan-mode port path and 41 pins over the slew limit.
-A top on s24's views (run t23) was started from synthesis and had passed
-global route with no overflow when this was written; its own flops read
-529.1 to 602.9 ps there, already past the flat insertion limit of 595 ps. RTL freeze is declared at commit
-`0bd70d5` (the specification, section RTL freeze); the one RTL change
-since is the Ethernet parser's packed later-beat store (`bb8efeb`).
+The shard is **SIGNOFF PASS** in run s26 (`signoff run --record`, every
+mode, 28 checks passed): s24's stages up to the ECO, built from an empty
+folder by the flow of `c5376e4` (whose inputs to those stages are
+unchanged at `173d0fe`, as the content stamps show), then the VT stage and
+the new fix stage of `6667f49`, the final database, GDS and views. The top
+is not signed off: its last sign-off run is t21 (**SIGNOFF OPEN**, the flow
+of `ba9a4a7` on t12's route and s20's views: hold -8.1 ps at FF on one
+scan-mode port path and 41 pins over the slew limit), and a top on s26's
+views with the fix stage (run t24, from its floorplan) was in its detailed
+route when this was written. RTL freeze is declared at commit `0bd70d5`
+(the specification, section RTL freeze); the one RTL change since is the
+Ethernet parser's packed later-beat store (`bb8efeb`).
 
-- Shard, run s24: `signoff run --record`: **SIGNOFF OPEN**, 27 checks
-  passed, among them electrical (no pin over 320 ps, worst 301.4 ps at
-  SS), clocks (49.3 ps of clock slew at TT), hold (+7.4 ps at FF), IR
-  (0.388% VDD, 0.360% VSS against 0.6%), DRC, LVS, goals (die 39,182 um2
-  against 39,600), mutants (29 of 30, 19 of 20), coverage and power (85.9
-  mW). Open under its rows: setup -13.1 ps at SS, 1 endpoint,
-  `u_kickout.on_path[0]` into `u_kickout.new_slot[181]`, every cell on
-  the path SLVT after the VT stage. The scan shift simulation, the
-  scan-input proof and the target check pass on s24. s20, the shard that
-  t21 used, was SIGNOFF PASS with the ECO stage of `daa459d` and a tree
-  with 91.9 ps of skew.
+- Shard, run s26: `signoff run --record`: **SIGNOFF PASS**, 28 checks
+  passed: slack (setup +5.6 ps at SS, hold +10.0 ps at FF, every mode),
+  electrical (no pin over 320 ps, worst 277.1 ps at SS), clocks (49.3 ps
+  of clock slew at TT, port skew 31.3 ps against 46.9), IR (0.388% VDD,
+  0.359% VSS against 0.6%), DRC (258 rules), LVS, goals (die 39,182 um2
+  against 39,600), mutants (29 of 30, 19 of 20), coverage (99.38% lines,
+  99.35% branches), power (85.9 mW) and the rest. s24, the same shard
+  before the fix stage, was SIGNOFF OPEN with setup -13.1 ps on one path.
 - Top, run t21 (the flow of `ba9a4a7`, s20's views and GDS): **SIGNOFF
   OPEN**, 27 checks passed, among them setup (+9.1 ps at SS), hold in func
   and mbist (+0.97 ps at FF), clocks (55.4 ps at TT), capacitance, IR
@@ -51,8 +48,24 @@ since is the Ethernet parser's packed later-beat store (`bb8efeb`).
   (`s_axil_wdata[1]` into `u_axil.w_value_q[1]`) and 41 pins over the 320
   ps slew limit at FF (worst 374.4 ps, the sinks of `net12359`).
 
-What changed in the flow since t21 (record
-`runs/s22_s25_t22_t23_clock_balance_and_estimate.rst`):
+What changed in the flow since t21 (records
+`runs/s22_s25_t22_t23_clock_balance_and_estimate.rst` and
+`runs/s26_s27_t24_fix_stage.rst`):
+
+- The fix stage (`flow/fix.tcl`), after the ECO and the VT stage, is the
+  last repair, on the final route's extraction. Each sign-off mode in turn
+  gets an extraction session and a repair session that reads the mode's
+  SDC after the SPEF, as sign-off does, and repairs hold with a 10 ps
+  margin, and in mbist and func also slew, capacitance and setup (5 ps);
+  then only the nets that it changed are routed again. In s26 it put in 65
+  cells (18 hold buffers, 47 buffers for slew) and resized 4, took setup
+  from -13.0 to +5.1 ps and hold to +10.0 ps in every mode, and its route
+  changed those 124 nets, the scan-enable net `scan_enable_0_5_y` and
+  small parts of 43 neighbouring nets' wires. Two causes had stopped the earlier tries
+  of such a route: a database written after an extraction, whose rewritten
+  wires the router misreads (865,950 violations at half of its first
+  pass), and a pin without an access point on a net that no repair touched
+  (`DRT-1231`), which the stage mends by routing that net again.
 
 - Clock tree. The builder's tree puts equal counts of sinks under each
   node, so the shard's sparse channel flops hung on 150 um of wire and
@@ -80,10 +93,11 @@ What changed in the flow since t21 (record
   and in s24 it put in 5 hold buffers.
 - The VT stage reads sign-off's func mode: the flow's own reading times
   `test_se` into every SE pin at the core clock's period, which held its
-  setup rounds at one.
+  setup rounds at one. It reads the ECO's route, and the fix stage makes
+  its swaps, so that the hold repair of every mode sees them.
 
-The project's own checks on the final levels: the shard's (scan shift,
-scan-input proof, targets) pass on s24. The rest need a top on the same
+The project's own checks on the final levels: the shard's (scan shift of
+its 4 chains, scan-input proof, targets) pass on s26. The rest need a top on the same
 shard and were last run on t21 with s20: the scan shift simulation of all
 36 chains, the scan-input proof at the top, the reset simulation, the
 gate-level MBIST simulation (80 macros in 3,202 core cycles) and the
@@ -92,7 +106,7 @@ FF), and the clock check failed skew only (134.9 ps against 100).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, shard | 0.937 ns at SS with 5% OCV | setup -13.1 ps at SS in func and mbist (1 endpoint), +7.4 ps hold at FF, every mode, extracted. **Miss** | `signoff run`, s24 |
+| core clock, shard | 0.937 ns at SS with 5% OCV | setup +5.6 ps at SS, hold +10.0 ps at FF, every mode, extracted | `signoff run --record`, s26 |
 | core clock, top | 0.937 ns at SS with 5% OCV | +9.1 ps setup at SS; hold +0.97 ps at FF in func and mbist, -8.1 ps at FF in the scan modes (one port path, `s_axil_wdata[1]` into `u_axil.w_value_q[1]`). **Miss** | `signoff run`, t21 |
 | flat timing | both netlists, each shard copy's SPEF | setup +5.0 ps at SS, hold +6.6 ps at FF, every driver annotated | `make flat-sta`, t21 with s20 |
 | capacity | 8,192 flows | 8,192 slots; first FAILED insert at 70.4% fill (mean of 8 seeds, worst 66.6%), so about 5,770 flows; with any sequence of moves the block stops at 85.1% (100 seeds). **Miss** | `make fill`, `make fill-limits` |
@@ -100,51 +114,52 @@ FF), and the clock check failed skew only (134.9 ps against 100).
 | insert interval | at most 16.0 cycles | 16.0 | bench `workload` |
 | latency | at most 15 cycles | 14 | bench `latency` |
 | MBIST, all 80 macros | within 20,000 core cycles | 3,261 in the RTL bench; 3,202 in the gate-level MBIST simulation of the final netlists (t21 with s20) | bench `mbist`, `make mbist-sim` |
-| cells, shard | planned about 24,000, locked ceiling 48,000 | 31,308 at synthesis (28,661 without buffers and ties); 38,299 in the final database (fillers, decaps and taps aside) | `signoff run`, target check, s24 |
+| cells, shard | planned about 24,000, locked ceiling 48,000 | 31,308 at synthesis (28,661 without buffers and ties); 38,364 in the final database (fillers, decaps and taps aside) | `signoff run`, target check, s26 |
 | cells, top | planned about 18,000, locked ceiling 36,000 | 38,584 at synthesis, 35,346 without buffers; 46,956 routed. **Over the ceiling** | `signoff run`, target check, t21 |
-| SLVT share | at most 32% at each level | shard 5.8%, top 3.9% | target check, s24, t21 |
-| shard utilization | 52% routed | 52.4% | target check, s24 |
+| SLVT share | at most 32% at each level | shard 5.8%, top 3.9% | target check, s26, t21 |
+| shard utilization | 52% routed | 52.4% | target check, s26 |
 | top aspect | about 1.4:1 | 1.388:1 (735.9 x 530.3 um) | target check, t21 |
 | channels | at most 12 um | 11.79 um in the shard, 10.08 um between shards | target check |
 | insertion delay | 595 ps flat; 330 ps to a shard pin and 210 ps inside | flat 580.9 ps over 61,122 flops; the AXI4-Lite tree 545.3 ps (limit 714); shard pins 299.6 to 309.3 ps at SS; inside the shard 229.5 ps mean (s13, the tree that s15 and s20 keep). **Over the shard's share** | `make clock-check`, t21 with s20 |
-| skew | 100 ps flat, 50 ps inside a shard | flat 134.9 ps (446.1 to 580.9 ps) with s20's tree (91.9 ps in each copy). s24's own tree: 79.8 ps at SS extracted (67.6 ps before its ECO). **Miss** | `make clock-check`, t21 with s20; s24's final report |
+| skew | 100 ps flat, 50 ps inside a shard | flat 134.9 ps (446.1 to 580.9 ps) with s20's tree (91.9 ps in each copy). s26's tree (s24's): 79.6 ps at SS in the flow's final extraction (67.6 ps after s24's route), 75.0 ps in `signoff run`'s figure. **Miss** | `make clock-check`, t21 with s20; s26's final report and `signoff run` |
 | scan | 4 chains a level, within 2%, lockups | shard 4 x 1,640/1,641 (0.06%); top 2,220/2,220/2,220/2,221 (0.05%) with 1 lockup latch; the shift simulation passes all 36 chains of the final netlists | target check, scan shift, t21 with s20 |
-| IR drop | 0.6% shard, 1.8% top | shard 0.388% VDD, 0.360% VSS (s24); top 1.06% VDD, 1.01% VSS (t21) | `signoff run`, s24, t21 |
-| DRC, LVS, antennas | clean | shard DRC (258 rules) and LVS clean (the kit has no antenna rules); top DRC and LVS clean, no routing short | `signoff run`, s24, t21 |
-| coverage | 90% of lines and branches | 99.38% lines, 99.35% branches of the shard's run; 99.54% lines, 96.89% branches of the top's bench | `signoff run`, s24; the bench's own run of `30370a4` |
-| mutants | 26 of 30 and 14 of 20 | shard 29 of 30 and 19 of 20 (s24); top 28 of 30 and 18 of 20 with the bench of `72ca814`, the survivors reasoned equivalent in `doc/test_plan.rst` | `signoff run`, s24; `signoff run --only mutants` |
+| IR drop | 0.6% shard, 1.8% top | shard 0.388% VDD, 0.359% VSS (s26); top 1.06% VDD, 1.01% VSS (t21) | `signoff run`, s26, t21 |
+| DRC, LVS, antennas | clean | shard DRC (258 rules) and LVS clean (the kit has no antenna rules); top DRC and LVS clean, no routing short | `signoff run`, s26, t21 |
+| coverage | 90% of lines and branches | 99.38% lines, 99.35% branches of the shard's run; 99.54% lines, 96.89% branches of the top's bench | `signoff run`, s26; the bench's own run of `30370a4` |
+| mutants | 26 of 30 and 14 of 20 | shard 29 of 30 and 19 of 20 (s26); top 28 of 30 and 18 of 20 with the bench of `72ca814`, the survivors reasoned equivalent in `doc/test_plan.rst` | `signoff run`, s26; `signoff run --only mutants` |
 
-The shard's figures come from run s24 and those of the top from run t21
+The shard's figures come from run s26 and those of the top from run t21
 (sources named above; the records are in `runs/`); the bench figures from
-the bench runs of `30370a4` and from CI. s24 was built by the flow of this
-commit; t21 by the flow of `ba9a4a7`, whose ECO, placement and tree stages
-have changed since. CI's run on a clean clone of `dc7e6e4` passed (8
-passed, 0 failed, 11 minutes, empty HOME); later commits change only
-documents.
+the bench runs of `30370a4` and from CI. s26 was built by the flow of
+`173d0fe` (this commit's flow; s24's stages up to the ECO by the flow of
+`c5376e4`, with the same inputs); t21 by the flow of `ba9a4a7`, whose
+ECO, placement and tree stages have changed since and which had no fix
+stage. CI's run on a clean clone of `dc7e6e4` passed (8 passed, 0 failed,
+11 minutes, empty HOME); CI has not been run on this commit yet.
 
 ### Open items
 
-- No level has passed sign-off with this commit's flow. The shard (s24)
-  misses setup by 13.1 ps on one path, all of whose cells are SLVT; the
-  ECO's second repair met it on the router's estimate, whose setup reads
-  about 40 ps worse than the extraction on data nets and is not corrected.
-- The shard's tree is over its shares: 79.8 ps of skew against 50 and a
-  mean of 253.5 ps from the root against 210 (row `shard_clock_budget`).
-  Its latest flop is 24 ps later than s20's, and with the shard pins at
-  about 305 ps, as in t21, the flat insertion would come near 600 ps
-  against 595. The balancing's delay stages read 27.5 ps extracted where
-  the tree's estimate reads 21.5 ps.
-- The top with this commit's flow (t23) has not been routed. t21's misses
-  (hold on a scan-mode port path, 41 pins over the slew limit, flat skew
-  134.9 ps) stand under their rows. The placement limits and the ECO's
-  estimate fix address the slew and the ECO's hold buffers, and are not
-  yet shown at the top.
-- The last hold repair still runs ahead of the ECO's new route, in the
-  flow's reading and, for port paths, in scan_capture. The router keeps
-  existing wires, and the earlier tries' hundreds of thousands of
-  violations came from extracting in the same session, but a route of only
-  the repair's nets stopped on a pin without access point or left NDR
-  taper markers (the record), so it has no recipe yet.
+- The top has not passed sign-off with this commit's flow: t24 (s26's
+  views, the fix stage) was in its detailed route when this was written.
+  t21's misses (hold on a scan-mode port path, 41 pins over the slew
+  limit, flat skew 134.9 ps) stand under their rows. On t21's ECO database
+  the fix stage's repair sessions (a scratch run, no route) took hold at
+  FF from -8.9 ps in scan_shift, -13.5 ps in scan_capture and -8.2 ps in
+  func to +10.0 ps in each.
+- The shard's tree is over its shares: 79.6 ps of skew against 50 and a
+  mean of 253.2 ps from the root against 210 (row `shard_clock_budget`).
+  Its latest flop is 24 ps later than s20's, so the flat insertion on s26
+  is expected near 600 ps against 595. The latest flops are channel
+  leaves that the builder hangs far from their level-4 buffer; moving
+  them up the tree took the tree 28 to 40 ps earlier at global route (run
+  s27, in progress, `runs/s26_s27_t24_fix_stage.rst`). The balancing's
+  delay stages read 27.5 ps extracted where the tree's estimate reads
+  21.5 ps.
+- The fix stage's route is not the ECO's full route, but it does touch
+  other wires: in s26 small parts of 43 nets that no repair changed, and
+  the scan-enable net of the pin the router found without an access
+  point. A route failure that names no pin makes it route every net again
+  along its guides, which s26 did not need.
 - The top's Liberty view gives `clk` the delay to the shard pins only; the
   hand-off writes the flat-measured insertion into its copies
   (`doc/handoff.rst`), and the view's own script is not changed.
