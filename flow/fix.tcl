@@ -65,6 +65,11 @@ for {set attempt 1} {$attempt <= $fix_route_attempts} {incr attempt} {
       lappend new $pin
     }
   }
+  # A route killed from outside, as by the kernel for want of memory, is
+  # no failure of the route: the stage stops.
+  if {[string match {*killed: kill signal*} $message]} {
+    utl::error FLW 200 "the fix stage's route was killed from outside, see $log: $message"
+  }
   if {[llength $new] == 0} {
     # A failure that names no pin, such as the router's crash of run
     # s26, leaves one way: every wire drawn again along the guides.
