@@ -91,6 +91,78 @@ proc subtree_late {net corner clock late_name arrivals_name} {
   return $latest
 }
 
+# Late children moved up the tree
+# A child whose wire from its tree buffer takes more than the limit at SS
+# moves to the tree buffer, of any level and outside its own subtree, that
+# reaches it earliest by the buffer's arrival plus wire_ps_per_um for each
+# um between them, where that estimate is earlier than the child's arrival
+# by more than gain ps. The builder's equal-count regions hang the sparse
+# channel flops on wires of up to 150 um, and the tree's latest flop, to
+# which every other subtree is delayed, is one of them (run s24: the
+# channel leaves clkbuf_leaf_38 to 46, 60 and 59 behind clknet_4_10, and
+# 48 to 52 and 69 to 71 behind clknet_4_15, up to 316 ps at the tree's
+# estimate against a median leaf of 247.8 ps). Moved, those leaves hang
+# on the root's net, and the far-children repeater then drives them from
+# their centre (run s27g, s24's placement to global route: flops at SS
+# 271.8 to 324.6 ps, mean 299.2, against s24's 305.0 to 356.7, mean 327.5;
+# run s27 after its ECO, extracted: 234.2 to 285.4 ps, mean 260.0, 51.2
+# ps of skew, against 264.1 to 343.9 ps, mean 302.5, 79.8 ps for s24's).
+proc reparent_late_children {root_net clock limit gain report} {
+  set out [open $report a]
+  sta::worst_slack_cmd max
+  set nets [clock_tree_nets $root_net]
+  set drivers {}
+  foreach net $nets {
+    set pin [driver_pin $net]
+    if {$pin eq ""} {
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+    lappend drivers [list $net [um $x] [um $y] [clock_arrival $pin slow max $clock]]
+  }
+  set moved 0
+  foreach net $nets {
+    set pin [driver_pin $net]
+    if {$pin eq ""} {
+      continue
+    }
+    set start [clock_arrival $pin slow max $clock]
+    foreach child [tree_children $net] {
+      lassign $child input child_net
+      set arrival [clock_arrival [lindex [sta_pins [list $input]] 0] slow max $clock]
+      if {$start eq "" || $arrival eq "" || $arrival - $start <= $limit} {
+        continue
+      }
+      lassign [$input getAvgXY] - cx cy
+      set cx [um $cx]
+      set cy [um $cy]
+      set subtree [clock_tree_nets $child_net]
+      set best {}
+      foreach entry $drivers {
+        lassign $entry other x y other_arrival
+        if {$other eq $net || $other_arrival eq "" || $other in $subtree} {
+          continue
+        }
+        set estimate [expr {$other_arrival + $::clock_wire_ps_per_um * (abs($cx - $x) + abs($cy - $y))}]
+        if {$estimate < $arrival - $gain && ($best eq "" || $estimate < [lindex $best 1])} {
+          set best [list $other $estimate]
+        }
+      }
+      if {$best eq ""} {
+        continue
+      }
+      $input disconnect
+      $input connect [lindex $best 0]
+      puts $out [format "%-28s %-26s %6.1f ps, moved to %-28s (estimate %.1f ps)" [$net getName] \
+        [[$input getInst] getName] $arrival [[lindex $best 0] getName] [lindex $best 1]]
+      incr moved
+    }
+  }
+  estimate_parasitics -placement
+  puts $out "[$root_net getName]: $moved late children moved up the tree"
+  close $out
+}
+
 # Repeaters for far children
 # Where the wire from a tree buffer to some of its children takes more than
 # the limit at SS, those children get a buffer of their own at their
@@ -292,6 +364,9 @@ if {[info exists clock_balance_tolerance]} {
     set roots [list $clock_net]
   }
   foreach root $roots {
+    if {[info exists clock_wire_ps_per_um]} {
+      reparent_late_children $root clk $clock_wire_limit $clock_reparent_gain $report
+    }
     repeat_far_children $root clk $clock_wire_limit $cts_root_buffer $report
     balance_subtrees $root clk $clock_balance_tolerance $report
   }

@@ -108,6 +108,12 @@ set clock_balance_tolerance 5.0
 # Children whose wire from their tree buffer takes more than this at SS
 # get a repeater of their own.
 set clock_wire_limit 25.0
+# Such children first move to the tree buffer that reaches them earliest,
+# where that is earlier by at least the gain; each um of wire from it is
+# taken at 0.3 ps, between the 0.5 ps an um of a repeated stretch at SS and
+# the bare wire of a short stub.
+set clock_wire_ps_per_um 0.3
+set clock_reparent_gain 10.0
 
 # The SRAMs are taken off the register tree and given a branch of their own,
 # tapped from it so that they are clocked 50 ps before the registers that
