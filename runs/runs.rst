@@ -683,11 +683,11 @@ commit.
      - 52%
    * - s27
      - shard
-     - ``173d0fe`` with the late leaves moved up the tree (working tree), from the floorplan on s24's synthesis, 6 threads; running
-     - ``7_groute`` read
-     - +20.9
+     - the flow of ``b2805af`` but the fix stage's kill rule (working tree), from the floorplan on s24's synthesis, 6 threads; its fix stage's route was killed by the kernel's OOM killer
+     - ``8_eco``, ``8_vt``
+     - +9.1 (VT stage, func)
      - 0
-     - +19.7 SS, +9.9 FF
+     - +8.2 FF (VT stage, func)
      - 0
      - not run
      - not read

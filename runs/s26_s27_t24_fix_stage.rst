@@ -161,3 +161,49 @@ stage's estimate, ``7_clock.rpt`` at global route):
      - 256.1 / 281.2 / 293.0, 36.9
      - 259.0 / 289.3 / 316.1, 57.1
      - +20.9
+
+Extracted after the ECO (a probe that extracts ``8_eco.odb`` and reads
+every flop's clock arrival at SS with the flow's SDC, ``ext_arr``, two
+threads):
+
+.. code-block:: text
+
+   s24/s26 8_eco.odb:  first 264.1  mean 302.5  last 343.9 ps   (skew 79.8 ps)
+   s27     8_eco.odb:  first 234.2  mean 260.0  last 285.4 ps   (skew 51.2 ps)
+
+So the tree ends 58.5 ps earlier and its skew falls by 28.6 ps, to 1.2 ps
+over the shard's 50 ps share. s27's route, ECO (0 violations) and VT stage
+finished; its fix stage's first route was ended by the kernel's OOM
+killer beside t24's ECO route (both near 21 GB), and the stage then began
+a route of every net, which was stopped by hand. A route killed by a
+signal now stops the stage (``ef37266``). s27 has no final database, and
+no top has been built on its tree.
+
+The top on s26 (t24)
+--------------------
+
+t24 aims its regions 40 ps inside the shards' latest flop (``92e50c7``; t23
+with an offset of 0 had its flops at 529.1 to 602.9 ps at global route,
+20 ps past the shards' latest). The top's flops at SS, flow reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - tree stage estimate: regions' flops (ps)
+     - global route: top flops first / mean / last, skew (ps)
+     - global route: shard pins (ps)
+   * - t23
+     - 641.9 to 692.5 (target 652.3)
+     - 529.1 / 554.5 / 602.9, 73.8
+     - 273.0 to 285.2
+   * - t24
+     - 592.1 to 653.5 (target 611.6)
+     - 481.0 / 517.3 / 545.4, 64.3
+     - 271.3 to 282.9
+
+With the view's latest internal path of 296.8 ps, the shards' flops at
+global route come to about 488 to 580 ps, so t24's own flops lie inside
+the shards' window there. Extraction has brought the shard pins about 25
+ps later than global route did (t21), which would take the flat insertion
+near 605 ps against 595 with s26's tree.

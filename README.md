@@ -23,7 +23,9 @@ The shard is **SIGNOFF PASS** in run s26 (`signoff run --record`, every
 mode, 28 checks passed): s24's stages up to the ECO, built from an empty
 folder by the flow of `c5376e4` (whose inputs to those stages are
 unchanged at `173d0fe`, as the content stamps show), then the VT stage and
-the new fix stage of `6667f49`, the final database, GDS and views. The top
+the new fix stage of `6667f49`, the final database, GDS and views. The
+tree stage has changed since (`b2805af`, below), so s26 is not this
+commit's shard. The top
 is not signed off: its last sign-off run is t21 (**SIGNOFF OPEN**, the flow
 of `ba9a4a7` on t12's route and s20's views: hold -8.1 ps at FF on one
 scan-mode port path and 41 pins over the slew limit), and a top on s26's
@@ -131,10 +133,12 @@ FF), and the clock check failed skew only (134.9 ps against 100).
 The shard's figures come from run s26 and those of the top from run t21
 (sources named above; the records are in `runs/`); the bench figures from
 the bench runs of `30370a4` and from CI. s26 was built by the flow of
-`173d0fe` (this commit's flow; s24's stages up to the ECO by the flow of
-`c5376e4`, with the same inputs); t21 by the flow of `ba9a4a7`, whose
-ECO, placement and tree stages have changed since and which had no fix
-stage. CI's run on a clean clone of `dc7e6e4` passed (8 passed, 0 failed,
+`173d0fe` (s24's stages up to the ECO by the flow of `c5376e4`, with the
+same inputs); since then the tree stage moves late leaves up the tree
+(`b2805af`), so this commit builds the shard's tree of s27, not s26's, and
+the fix stage stops on a route killed from outside (`ef37266`). t21 was
+built by the flow of `ba9a4a7`, whose ECO, placement and tree stages have
+changed since and which had no fix stage. CI's run on a clean clone of `dc7e6e4` passed (8 passed, 0 failed,
 11 minutes, empty HOME); CI has not been run on this commit yet.
 
 ### Open items
@@ -150,11 +154,14 @@ stage. CI's run on a clean clone of `dc7e6e4` passed (8 passed, 0 failed,
   mean of 253.2 ps from the root against 210 (row `shard_clock_budget`).
   Its latest flop is 24 ps later than s20's, so the flat insertion on s26
   is expected near 600 ps against 595. The latest flops are channel
-  leaves that the builder hangs far from their level-4 buffer; moving
-  them up the tree took the tree 28 to 40 ps earlier at global route (run
-  s27, in progress, `runs/s26_s27_t24_fix_stage.rst`). The balancing's
-  delay stages read 27.5 ps extracted where the tree's estimate reads
-  21.5 ps.
+  leaves that the builder hangs far from their level-4 buffer. The tree
+  stage now moves them up the tree (`b2805af`): in run s27, extracted
+  after its ECO, the flops read 234.2 to 285.4 ps at SS (skew 51.2 ps)
+  against s26's 264.1 to 343.9 ps (79.8 ps). s27 has no final database
+  (its fix stage's route was killed for want of memory beside the top's
+  route), and the top has not been built on that tree
+  (`runs/s26_s27_t24_fix_stage.rst`). The balancing's delay stages read
+  27.5 ps extracted where the tree's estimate reads 21.5 ps.
 - The fix stage's route is not the ECO's full route, but it does touch
   other wires: in s26 small parts of 43 nets that no repair changed, and
   the scan-enable net of the pin the router found without an access
