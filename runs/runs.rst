@@ -673,7 +673,7 @@ commit.
    * - s26
      - shard
      - s24's stages to the ECO, then the VT, fix, final, GDS and view stages of ``6667f49``, 6 threads
-     - GDS, views, ``signoff run --record``: see the record
+     - GDS, views, ``signoff run --record``: **SIGNOFF PASS**
      - +5.6
      - 0
      - +10.0 FF
@@ -683,25 +683,29 @@ commit.
      - 52%
    * - s27
      - shard
-     - the flow of ``b2805af`` but the fix stage's kill rule (working tree), from the floorplan on s24's synthesis, 6 threads; its fix stage's route was killed by the kernel's OOM killer
-     - ``8_eco``, ``8_vt``
-     - +9.1 (VT stage, func)
+     - the tree stage of ``b2805af`` (less two comment lines) and the fix stage of ``ef37266``, from the floorplan on s24's synthesis, 6 threads; the fix stage's first route was killed by the kernel's OOM killer and run again
+     - GDS, views, ``signoff run`` (not recorded): every check passes, the record comparison fails
+     - +9.6
      - 0
-     - +8.2 FF (VT stage, func)
+     - +9.9 FF
+     - 0
+     - 0 (router)
+     - 38,259
+     - not read
      - 0
      - not run
      - not read
      - not read
    * - t24
      - top
-     - ``6667f49`` from the floorplan on t23's synthesis and s26's views, 8 threads; running
-     - ``6_cts`` read
-     - -3.2
-     - -0.005
-     - -53.1 FF (before the global route stage's repair)
-     - not run
-     - not run
-     - not read
+     - ``6667f49`` from the floorplan on t23's synthesis and s26's views, 8 threads
+     - GDS, views, ``signoff run --record``: **SIGNOFF FAIL** (clocks: clock slew at TT)
+     - +6.0
+     - 0
+     - +9.5 FF
+     - 0
+     - 0 (router)
+     - 47,804
      - not read
 
 Records of the runs that decided something are in the files beside this one.

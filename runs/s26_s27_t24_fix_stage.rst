@@ -207,3 +207,102 @@ global route come to about 488 to 580 ps, so t24's own flops lie inside
 the shards' window there. Extraction has brought the shard pins about 25
 ps later than global route did (t21), which would take the flat insertion
 near 605 ps against 595 with s26's tree.
+
+t24's stages, from the stage logs' times (eight threads, beside s27 on six
+and, for the first hour, a sign-off run on four): floorplan to scan 14
+minutes, tree 12, global route 26, detailed route 43, ECO 48 (its hold
+session in scan_capture, repair, global route and a full detailed route
+with 0 violations), VT 1, fix 35.
+
+The fix stage on t24, flow extraction, worst slack in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS before / after
+     - hold SS before / after
+     - hold FF before / after
+     - new cells
+     - changed nets
+   * - scan_shift
+     - (shift period)
+     - +24.8 / +28.6
+     - -0.5 / +10.0
+     - 166 hold buffers
+     - 331
+   * - scan_capture
+     - (shift period)
+     - -7.6 / +28.6
+     - -25.7 / +10.0
+     - 83 hold buffers
+     - 163
+   * - mbist
+     - +5.9 / +5.9
+     - +28.6 / +28.6
+     - -4.0 / +10.0
+     - 11 buffers for slew, 11 hold buffers
+     - 44
+   * - func
+     - +6.1 / +6.1
+     - +28.6 / +28.6
+     - +3.6 / +10.1
+     - 1 hold buffer
+     - 2
+
+Its route routed 472 nets with no pin found without access, 0 violations,
+in 25 minutes 40 s (peak 22.1 GB).
+
+t24 in ``signoff run --record`` (eight jobs, 56 minutes, the top's rows
+of t21 taken out of ``signoff/pending`` ahead of it): **SIGNOFF FAIL**, 28
+checks passed, clocks failed:
+
+.. code-block:: text
+
+   PASS  slack        72 of 72 items passed      (setup_slack_ns=0.006035 hold_slack_ns=0.009517)
+   PASS  electrical   25 of 25 items passed      (worst slew _35999_/A1 0.2851 ns at SS)
+   PASS  ir           2 of 2 items passed        (1.0346 % VDD, 1.0154 % VSS, at most 1.8)
+   PASS  drc          3 of 3 items passed, 3322 s
+   FAIL  clocks       34 of 38 items passed
+         fail slew/func/TT: 86.619 ps (at most 60), u_merge.default_queue_q[0]_reg/CLK; 10 of 9013 pins over
+   SIGNOFF FAIL fcl_top (not signed off): 28 passed; failed: clocks
+
+The clock pin's leaf net ``clknet_3_2__leaf_clock_region_column2_net17064``
+is driven by a BUFx12f, the largest of the tree's buffers, with 10 sinks,
+one of them 68 um from it; the driver and the flop are as the tree stage
+left them (``6_cts.odb`` to ``9_final.odb``), and the flow's final
+extraction reads 89.9 ps there. The ECO splits such a net from 64 ps at SS
+in its extraction of the first route, and did not split this one; why is
+not yet read. It is listed as ``fcl_top:clocks:slew/*/TT``.
+
+The project's own checks on t24 with s26, from ``76ffb43`` (the same flow
+for both levels): scan shift of all 36 chains, scan-input proof (36 scan
+inputs), targets (8,881 scan flops on 4 chains of 2,220 to 2,221 with 2
+lockup latches, SLVT 4.6%), reset simulation and gate-level MBIST (80
+macros in 3,202 core cycles) pass. Flat timing: hold +10.0 ps at FF passes,
+setup -10.5 ps at SS on 5 endpoints fails (``u_dispatch.bus_key_q[208]``
+to ``u_shard3/u_lookup.in_key[208]``: launched at 522.7 ps, captured at
+463.8 ps by an early flop of the shard's tree, through three of the
+shard's hold buffers on its input). The flat clock check fails:
+
+.. code-block:: text
+
+   FAIL        clk insertion                605.5 ps (61122 flops)     limit 595.0
+   FAIL        clk skew                     136.1 ps (469.4 to 605.5)  limit 100.0
+   INFO        top flops                    469.4 to 539.0 ps          8634 flops
+   OVER        u_shard0 skew                79.6 ps (525.9 to 605.5)   budget 50.0
+   WITHIN      u_shard0 clock pin           310.4 ps                   budget 330.0
+   WITHIN      u_shard3 clock pin           269.9 ps                   budget 330.0
+   PASS        s_axil_aclk insertion        612.5 ps (247 flops)       limit 714.0
+
+The shard pins spread 40.5 ps after extraction against 11.6 ps at global
+route; the cause is not yet read.
+
+s27 in ``signoff run`` (not ``--record``; four jobs, from its snapshot):
+every one of the 28 checks passes (setup +9.6 ps at SS, hold +9.9 ps at FF,
+clock skew 47.7 ps, clock slew 55.3 ps at TT, worst slew 310.2 ps, IR
+0.473%), and the record comparison fails, since the snapshot's recorded
+figures are s24's (setup -13.1 ps recorded, +9.6 ps read). Its SS view
+gives a latest internal clock path of 242.7 ps against s26's 296.8 ps.
+s27's tree stage is ``b2805af``'s less two comment lines, since the
+comment with s27's own figures was written after its tree stage ran.

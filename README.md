@@ -11,8 +11,8 @@ macros, MBIST through an IEEE 1149.1 TAP and full scan.
 
 ![Top level with the routed shard drawn into each of its eight copies](doc/layout_top.png)
 
-The picture is the routed top (735.8 x 530.3 um) of run t21 with the routed
-shard of run s20 (164.2 x 238.7 um) drawn into each copy, the south row
+The picture is the routed top (735.8 x 530.3 um) of run t24 with the routed
+shard of run s26 (164.2 x 238.7 um) drawn into each copy, the south row
 mirrored: macros in orange, standard cells in blue, decaps and fillers left
 out. The channels between shards are kept free of cells. `make picture`
 draws it from the most advanced databases in `build/`.
@@ -26,11 +26,16 @@ unchanged at `173d0fe`, as the content stamps show), then the VT stage and
 the new fix stage of `6667f49`, the final database, GDS and views. The
 tree stage has changed since (`b2805af`, below), so s26 is not this
 commit's shard. The top
-is not signed off: its last sign-off run is t21 (**SIGNOFF OPEN**, the flow
-of `ba9a4a7` on t12's route and s20's views: hold -8.1 ps at FF on one
-scan-mode port path and 41 pins over the slew limit), and a top on s26's
-views with the fix stage (run t24, from its floorplan) was in its detailed
-route when this was written. RTL freeze is declared at commit `0bd70d5`
+is not signed off. Run t24, the top on s26's views from its floorplan
+with the fix stage, passed slack (every mode), electrical, IR, LVS,
+mutants and the rest in `signoff run --record` but fails clocks: 10 clock
+pins over the 60 ps slew limit at TT (worst 86.6 ps at
+`u_merge.default_queue_q[0]_reg/CLK`). The flat checks miss too: clock
+insertion 605.5 ps against 595, skew 136.1 ps against 100, and flat setup
+-10.5 ps at SS on 5 endpoints. The shard's tree is the main cause of the
+flat misses, and the tree stage of this commit (`b2805af`, run s27) takes
+it 58.5 ps earlier with 51.2 ps of skew; no top has been built on it yet.
+RTL freeze is declared at commit `0bd70d5`
 (the specification, section RTL freeze); the one RTL change since is the
 Ethernet parser's packed later-beat store (`bb8efeb`).
 
@@ -42,13 +47,29 @@ Ethernet parser's packed later-beat store (`bb8efeb`).
   against 39,600), mutants (29 of 30, 19 of 20), coverage (99.38% lines,
   99.35% branches), power (85.9 mW) and the rest. s24, the same shard
   before the fix stage, was SIGNOFF OPEN with setup -13.1 ps on one path.
-- Top, run t21 (the flow of `ba9a4a7`, s20's views and GDS): **SIGNOFF
-  OPEN**, 27 checks passed, among them setup (+9.1 ps at SS), hold in func
-  and mbist (+0.97 ps at FF), clocks (55.4 ps at TT), capacitance, IR
-  (1.06% VDD, 1.01% VSS against 1.8%), DRC of the merged GDS, LVS and
-  power (716.7 mW). Open: hold -8.1 ps at FF in the scan modes
-  (`s_axil_wdata[1]` into `u_axil.w_value_q[1]`) and 41 pins over the 320
-  ps slew limit at FF (worst 374.4 ps, the sinks of `net12359`).
+- Top, run t24 (the flow of `6667f49`, s26's views and GDS, regions aimed
+  40 ps inside the shards' latest flop): `signoff run --record` ends
+  **SIGNOFF FAIL**, 28 checks passed, failed clocks alone: slack passed in
+  every mode at every corner with the shard's views (setup +6.0 ps at SS,
+  hold +9.5 ps at FF), electrical passed (worst slew 285.1 ps; t21's 41
+  slew pins are gone), IR 1.035% VDD, 1.015% VSS, DRC of the merged GDS
+  and LVS, power 721.8 mW, die 390,211 um2 against the 394,000 goal; the
+  top's rows of t21 had been taken out of `signoff/pending` ahead of the
+  run, and the clock slew had none. Clocks failed on
+  clock slew at TT, 86.6 ps at `u_merge.default_queue_q[0]_reg/CLK`,
+  whose leaf net (`clknet_3_2__leaf_clock_region_column2_net17064`, a
+  BUFx12f with 10 sinks, one 68 um away) the tree stage built and the
+  ECO's clock-slew rule did not split (why is not yet read). The project's own
+  checks on t24: scan shift (36 chains), scan-input proof, targets, reset
+  simulation and gate-level MBIST (80 macros in 3,202 cycles) pass; flat
+  hold passes (+10.0 ps at FF); flat setup (-10.5 ps at SS) and the flat
+  clock check (insertion 605.5 ps, skew 136.1 ps) fail.
+- Shard, run s27 (the flow of this commit's tree stage): every check of
+  `signoff run` passes (setup +9.6 ps at SS, hold +9.9 ps at FF, clock
+  skew 47.7 ps, clock slew 55.3 ps at TT, IR 0.473%); the run was not a
+  `--record` run, and its comparison with the recorded figures (s26's and
+  s24's) fails, as it should for a changed shard. It is not yet the shard
+  of a top.
 
 What changed in the flow since t21 (records
 `runs/s22_s25_t22_t23_clock_balance_and_estimate.rst` and
@@ -99,69 +120,67 @@ What changed in the flow since t21 (records
   its swaps, so that the hold repair of every mode sees them.
 
 The project's own checks on the final levels: the shard's (scan shift of
-its 4 chains, scan-input proof, targets) pass on s26. The rest need a top on the same
-shard and were last run on t21 with s20: the scan shift simulation of all
-36 chains, the scan-input proof at the top, the reset simulation, the
-gate-level MBIST simulation (80 macros in 3,202 core cycles) and the
-targets passed, flat timing passed (+5.0 ps setup at SS, +6.6 ps hold at
-FF), and the clock check failed skew only (134.9 ps against 100).
+its 4 chains, scan-input proof, targets) pass on s26. On t24 with s26, the
+scan shift simulation of all 36 chains, the scan-input proof, the targets,
+the reset simulation and the gate-level MBIST simulation (80 macros in
+3,202 core cycles) pass, and flat hold passes (+10.0 ps at FF); flat setup
+(-10.5 ps at SS) and the flat clock check (insertion 605.5 ps, skew 136.1
+ps) fail.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | core clock, shard | 0.937 ns at SS with 5% OCV | setup +5.6 ps at SS, hold +10.0 ps at FF, every mode, extracted | `signoff run --record`, s26 |
-| core clock, top | 0.937 ns at SS with 5% OCV | +9.1 ps setup at SS; hold +0.97 ps at FF in func and mbist, -8.1 ps at FF in the scan modes (one port path, `s_axil_wdata[1]` into `u_axil.w_value_q[1]`). **Miss** | `signoff run`, t21 |
-| flat timing | both netlists, each shard copy's SPEF | setup +5.0 ps at SS, hold +6.6 ps at FF, every driver annotated | `make flat-sta`, t21 with s20 |
+| core clock, top | 0.937 ns at SS with 5% OCV | +6.0 ps setup at SS, +9.5 ps hold at FF, every mode, extracted, with the shard's views | `signoff run --record`, t24 |
+| flat timing | both netlists, each shard copy's SPEF | setup -10.5 ps at SS on 5 endpoints (the dispatch bus into the shards' `in_key` registers, captured by early shard flops), hold +10.0 ps at FF, every driver annotated. **Miss** | `make flat-sta`, t24 with s26 |
 | capacity | 8,192 flows | 8,192 slots; first FAILED insert at 70.4% fill (mean of 8 seeds, worst 66.6%), so about 5,770 flows; with any sequence of moves the block stops at 85.1% (100 seeds). **Miss** | `make fill`, `make fill-limits` |
 | header interval | at most 4.0 cycles a port | 4.0 | bench `workload` |
 | insert interval | at most 16.0 cycles | 16.0 | bench `workload` |
 | latency | at most 15 cycles | 14 | bench `latency` |
-| MBIST, all 80 macros | within 20,000 core cycles | 3,261 in the RTL bench; 3,202 in the gate-level MBIST simulation of the final netlists (t21 with s20) | bench `mbist`, `make mbist-sim` |
+| MBIST, all 80 macros | within 20,000 core cycles | 3,261 in the RTL bench; 3,202 in the gate-level MBIST simulation of the final netlists (t24 with s26) | bench `mbist`, `make mbist-sim` |
 | cells, shard | planned about 24,000, locked ceiling 48,000 | 31,308 at synthesis (28,661 without buffers and ties); 38,364 in the final database (fillers, decaps and taps aside) | `signoff run`, target check, s26 |
-| cells, top | planned about 18,000, locked ceiling 36,000 | 38,584 at synthesis, 35,346 without buffers; 46,956 routed. **Over the ceiling** | `signoff run`, target check, t21 |
-| SLVT share | at most 32% at each level | shard 5.8%, top 3.9% | target check, s26, t21 |
+| cells, top | planned about 18,000, locked ceiling 36,000 | 38,584 at synthesis, 35,344 without buffers; 47,804 routed. **Over the ceiling** | `signoff run`, target check, t24 |
+| SLVT share | at most 32% at each level | shard 5.8%, top 4.6% | target check, s26, t24 |
 | shard utilization | 52% routed | 52.4% | target check, s26 |
-| top aspect | about 1.4:1 | 1.388:1 (735.9 x 530.3 um) | target check, t21 |
+| top aspect | about 1.4:1 | 1.388:1 (735.9 x 530.3 um) | target check, t24 |
 | channels | at most 12 um | 11.79 um in the shard, 10.08 um between shards | target check |
-| insertion delay | 595 ps flat; 330 ps to a shard pin and 210 ps inside | flat 580.9 ps over 61,122 flops; the AXI4-Lite tree 545.3 ps (limit 714); shard pins 299.6 to 309.3 ps at SS; inside the shard 229.5 ps mean (s13, the tree that s15 and s20 keep). **Over the shard's share** | `make clock-check`, t21 with s20 |
-| skew | 100 ps flat, 50 ps inside a shard | flat 134.9 ps (446.1 to 580.9 ps) with s20's tree (91.9 ps in each copy). s26's tree (s24's): 79.6 ps at SS in the flow's final extraction (67.6 ps after s24's route), 75.0 ps in `signoff run`'s figure. **Miss** | `make clock-check`, t21 with s20; s26's final report and `signoff run` |
-| scan | 4 chains a level, within 2%, lockups | shard 4 x 1,640/1,641 (0.06%); top 2,220/2,220/2,220/2,221 (0.05%) with 1 lockup latch; the shift simulation passes all 36 chains of the final netlists | target check, scan shift, t21 with s20 |
-| IR drop | 0.6% shard, 1.8% top | shard 0.388% VDD, 0.359% VSS (s26); top 1.06% VDD, 1.01% VSS (t21) | `signoff run`, s26, t21 |
-| DRC, LVS, antennas | clean | shard DRC (258 rules) and LVS clean (the kit has no antenna rules); top DRC and LVS clean, no routing short | `signoff run`, s26, t21 |
+| insertion delay | 595 ps flat; 330 ps to a shard pin and 210 ps inside | flat 605.5 ps over 61,122 flops; the AXI4-Lite tree 612.5 ps (limit 714); shard pins 269.9 to 310.4 ps at SS; inside the shard 253.2 ps mean from its root (s26). s27's tree: 242.7 ps latest path in its SS view against s26's 296.8. **Miss** | `make clock-check`, t24 with s26; s27's view |
+| skew | 100 ps flat, 50 ps inside a shard | flat 136.1 ps (469.4 to 605.5 ps) with s26's tree (79.6 ps in each copy, 75.0 ps in `signoff run`'s figure); the top's own flops 469.4 to 539.0 ps. s27's tree: 51.0 ps in the flow's final extraction, 47.7 ps in `signoff run`'s figure. **Miss** | `make clock-check`, t24 with s26; s27's final report and `signoff run` |
+| scan | 4 chains a level, within 2%, lockups | shard 4 x 1,640/1,641 (0.06%); top 2,220/2,220/2,220/2,221 (0.05%) with 2 lockup latches; the shift simulation passes all 36 chains of the final netlists | target check, scan shift, t24 with s26 |
+| IR drop | 0.6% shard, 1.8% top | shard 0.388% VDD, 0.359% VSS (s26); top 1.035% VDD, 1.015% VSS (t24) | `signoff run`, s26, t24 |
+| DRC, LVS, antennas | clean | shard and top (merged GDS) DRC (258 rules) and LVS clean, no routing short (the kit has no antenna rules) | `signoff run`, s26, t24 |
 | coverage | 90% of lines and branches | 99.38% lines, 99.35% branches of the shard's run; 99.54% lines, 96.89% branches of the top's bench | `signoff run`, s26; the bench's own run of `30370a4` |
-| mutants | 26 of 30 and 14 of 20 | shard 29 of 30 and 19 of 20 (s26); top 28 of 30 and 18 of 20 with the bench of `72ca814`, the survivors reasoned equivalent in `doc/test_plan.rst` | `signoff run`, s26; `signoff run --only mutants` |
+| mutants | 26 of 30 and 14 of 20 | shard 29 of 30 and 19 of 20 (s26); top 28 of 30 and 18 of 20 (t24's run), the survivors reasoned equivalent in `doc/test_plan.rst` | `signoff run`, s26, t24 |
 
-The shard's figures come from run s26 and those of the top from run t21
+The shard's figures come from run s26 and those of the top from run t24
 (sources named above; the records are in `runs/`); the bench figures from
 the bench runs of `30370a4` and from CI. s26 was built by the flow of
 `173d0fe` (s24's stages up to the ECO by the flow of `c5376e4`, with the
-same inputs); since then the tree stage moves late leaves up the tree
+same inputs) and t24 by the flow of `6667f49`, which is `173d0fe`'s for
+the top; since then the tree stage moves late leaves up the tree
 (`b2805af`), so this commit builds the shard's tree of s27, not s26's, and
-the fix stage stops on a route killed from outside (`ef37266`). t21 was
-built by the flow of `ba9a4a7`, whose ECO, placement and tree stages have
-changed since and which had no fix stage. CI's run on a clean clone of `dc7e6e4` passed (8 passed, 0 failed,
-11 minutes, empty HOME); CI has not been run on this commit yet.
+the fix stage stops on a route killed from outside (`ef37266`). CI's run
+on a clean clone of `5a5643c` passed (8 passed, 0 failed, 693 s, empty
+HOME).
 
 ### Open items
 
-- The top has not passed sign-off with this commit's flow: t24 (s26's
-  views, the fix stage) was in its detailed route when this was written.
-  t21's misses (hold on a scan-mode port path, 41 pins over the slew
-  limit, flat skew 134.9 ps) stand under their rows. On t21's ECO database
-  the fix stage's repair sessions (a scratch run, no route) took hold at
-  FF from -8.9 ps in scan_shift, -13.5 ps in scan_capture and -8.2 ps in
-  func to +10.0 ps in each.
-- The shard's tree is over its shares: 79.6 ps of skew against 50 and a
-  mean of 253.2 ps from the root against 210 (row `shard_clock_budget`).
-  Its latest flop is 24 ps later than s20's, so the flat insertion on s26
-  is expected near 600 ps against 595. The latest flops are channel
-  leaves that the builder hangs far from their level-4 buffer. The tree
-  stage now moves them up the tree (`b2805af`): in run s27, extracted
-  after its ECO, the flops read 234.2 to 285.4 ps at SS (skew 51.2 ps)
-  against s26's 264.1 to 343.9 ps (79.8 ps). s27 has no final database
-  (its fix stage's route was killed for want of memory beside the top's
-  route), and the top has not been built on that tree
-  (`runs/s26_s27_t24_fix_stage.rst`). The balancing's delay stages read
-  27.5 ps extracted where the tree's estimate reads 21.5 ps.
+- The top is not signed off. t24 fails the clocks check on 10 clock pins
+  over 60 ps at TT (the leaf net of `u_merge.default_queue_q[0]_reg`,
+  which the ECO's clock-slew rule did not split; row
+  `fcl_top:clocks:slew/*/TT`), and the flat checks: insertion 605.5 ps
+  against 595, skew 136.1 ps against 100 (rows `flat_clock_skew`), flat
+  setup -10.5 ps at SS (row `flat_timing`). The shard pins spread 40.5 ps
+  after extraction (269.9 to 310.4 ps) against 11.6 ps at global route,
+  which the regions' feeds on the column nets may cause; not yet read.
+- The shard's tree of s26 (s24's) is over its shares: 79.6 ps of skew
+  against 50 and a mean of 253.2 ps from the root against 210 (row
+  `shard_clock_budget`), and it sets most of the flat misses. The tree
+  stage now moves the late channel leaves up the tree (`b2805af`): run s27
+  passes every check of `signoff run` with 47.7 ps of clock skew (51.0 ps
+  in the flow's extraction, 234.4 to 285.4 ps) and a latest internal path
+  of 242.7 ps in its SS view against 296.8 ps. s27 is not the shard of
+  any top yet, and its mean from the root (212.8 ps) is still over the
+  210 ps share.
 - The fix stage's route is not the ECO's full route, but it does touch
   other wires: in s26 small parts of 43 nets that no repair changed, and
   the scan-enable net of the pin the router found without an access
