@@ -32,8 +32,8 @@ mutants and the rest in `signoff run --record` but fails clocks: 10 clock
 pins over the 60 ps slew limit at TT (worst 86.6 ps at
 `u_merge.default_queue_q[0]_reg/CLK`). The flat checks miss too: clock
 insertion 605.5 ps against 595, skew 136.1 ps against 100, and flat setup
--10.5 ps at SS on 5 endpoints. The shard's tree is the main cause of the
-flat misses, and the tree stage of this commit (`b2805af`, run s27) takes
+-10.5 ps at SS on 5 endpoints. The shard's tree gives 79.6 ps of the
+136.1 ps of flat skew and the latest flops, and the tree stage of this commit (`b2805af`, run s27) takes
 it 58.5 ps earlier with 51.2 ps of skew; no top has been built on it yet.
 RTL freeze is declared at commit `0bd70d5`
 (the specification, section RTL freeze); the one RTL change since is the
@@ -64,12 +64,12 @@ Ethernet parser's packed later-beat store (`bb8efeb`).
   simulation and gate-level MBIST (80 macros in 3,202 cycles) pass; flat
   hold passes (+10.0 ps at FF); flat setup (-10.5 ps at SS) and the flat
   clock check (insertion 605.5 ps, skew 136.1 ps) fail.
-- Shard, run s27 (the flow of this commit's tree stage): every check of
-  `signoff run` passes (setup +9.6 ps at SS, hold +9.9 ps at FF, clock
-  skew 47.7 ps, clock slew 55.3 ps at TT, IR 0.473%); the run was not a
-  `--record` run, and its comparison with the recorded figures (s26's and
-  s24's) fails, as it should for a changed shard. It is not yet the shard
-  of a top.
+- Shard, run s27 (the flow of this commit's tree stage): in `signoff run`
+  all 28 checks pass (setup +9.6 ps at SS, hold +9.9 ps at FF, clock
+  skew 47.7 ps, clock slew 55.3 ps at TT, IR 0.473%) and the verdict is
+  SIGNOFF FAIL on the record comparison alone: the run was not a
+  `--record` run, and the figures recorded in the snapshot it ran from
+  were s24's (setup -13.1 ps). It is not yet the shard of a top.
 
 What changed in the flow since t21 (records
 `runs/s22_s25_t22_t23_clock_balance_and_estimate.rst` and
@@ -159,8 +159,8 @@ same inputs) and t24 by the flow of `6667f49`, which is `173d0fe`'s for
 the top; since then the tree stage moves late leaves up the tree
 (`b2805af`), so this commit builds the shard's tree of s27, not s26's, and
 the fix stage stops on a route killed from outside (`ef37266`). CI's run
-on a clean clone of `5a5643c` passed (8 passed, 0 failed, 693 s, empty
-HOME).
+on a clean clone of `4dd53d2` passed (8 passed, 0 failed, 682 s, empty
+HOME); later commits change only documents.
 
 ### Open items
 
