@@ -692,7 +692,25 @@ commit.
      - 0 (router)
      - 38,259
      - not read
+   * - s27g
+     - shard
+     - scratch: s24's placement, the tree stage with the late-leaf move (working tree, the move's settings in the script) and global route, 4 threads
+     - ``7_groute``
+     - -2.5
+     - -0.006
+     - +29.5 SS, -0.4 FF
      - 0
+     - not run
+     - not read
+     - not read
+   * - t21x
+     - top
+     - scratch: the VT stage and the fix stage's mode sessions of ``6667f49`` on t21's ECO database and s20's views, no route, 2 threads
+     - ``8_fix`` mode sessions
+     - +12.4 (func, after)
+     - 0
+     - +10.0 FF in every mode (after; -8.9, -13.5, +9.1, -8.2 before)
+     - not run
      - not run
      - not read
      - not read
