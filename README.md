@@ -159,7 +159,7 @@ same inputs) and t24 by the flow of `6667f49`, which is `173d0fe`'s for
 the top; since then the tree stage moves late leaves up the tree
 (`b2805af`), so this commit builds the shard's tree of s27, not s26's, and
 the fix stage stops on a route killed from outside (`ef37266`). CI's run
-on a clean clone of `4dd53d2` passed (8 passed, 0 failed, 682 s, empty
+on a clean clone of `0a0b5b0` passed (8 passed, 0 failed, 678 s, empty
 HOME); later commits change only documents.
 
 ### Open items
