@@ -209,7 +209,7 @@ endif
 # floorplan variant (one SRAM turned, one pin on the far edge) on the same
 # database, and the target passes only if the check rejects the variant on
 # both counts.
-PLACED_STAGES := $(addprefix $(BUILD)/,4_gplace.odb 5_place.odb 6_cts.odb 7_groute.odb)
+PLACED_STAGES := $(addprefix $(BUILD)/,4_gplace.odb 5_place.odb 5_scan.odb 6_cts.odb 7_groute.odb)
 FLOORPLAN_DB ?= $(or $(lastword $(wildcard $(PLACED_STAGES))),$(BUILD)/4_gplace.odb)
 FLOORPLAN_PENDING ?= signoff/pending
 FLOORPLAN_BAD_CASE ?= tests/cases/floorplan_turned_sram.def
