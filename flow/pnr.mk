@@ -213,15 +213,18 @@ PLACED_STAGES := $(addprefix $(BUILD)/,4_gplace.odb 5_place.odb 5_scan.odb 6_cts
 FLOORPLAN_DB ?= $(or $(lastword $(wildcard $(PLACED_STAGES))),$(BUILD)/4_gplace.odb)
 FLOORPLAN_PENDING ?= signoff/pending
 FLOORPLAN_BAD_CASE ?= tests/cases/floorplan_turned_sram.def
-export FLOORPLAN_DB FLOORPLAN_PENDING
+# Given to the check in its recipe, not exported: an exported value would
+# reach the make that CI calls after the scan stage with the stage that
+# existed when the first make started (4_gplace in CI).
+FLOORPLAN_ENV = FLOORPLAN_DB=$(FLOORPLAN_DB) FLOORPLAN_PENDING=$(FLOORPLAN_PENDING)
 
 .PHONY: check-floorplan-bad
 
 check-floorplan: $(FLOORPLAN_DB)
-	FLOORPLAN_DEF= $(OPENROAD_RUN) -log $(BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl
+	$(FLOORPLAN_ENV) FLOORPLAN_DEF= $(OPENROAD_RUN) -log $(BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl
 
 check-floorplan-bad: $(FLOORPLAN_DB) $(FLOORPLAN_BAD_CASE)
-	if FLOORPLAN_DEF=$(FLOORPLAN_BAD_CASE) $(OPENROAD_RUN) -log $(BUILD)/logs/check_floorplan_bad.log \
+	if $(FLOORPLAN_ENV) FLOORPLAN_DEF=$(FLOORPLAN_BAD_CASE) $(OPENROAD_RUN) -log $(BUILD)/logs/check_floorplan_bad.log \
 	  scripts/check_floorplan.tcl; then \
 	  echo "the floorplan check passed $(FLOORPLAN_BAD_CASE)"; exit 1; \
 	fi
