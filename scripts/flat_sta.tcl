@@ -36,17 +36,11 @@ foreach file $inputs {
   }
 }
 
-# Liberty of the corner
-# Standard cells first, since the ps and fF units of the SDC follow the
-# first library read. The SRAM has one view for every corner.
-foreach vt {RVT LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+# Liberty of the corner (scripts/kit_libs.tcl)
+source $root/scripts/kit_libs.tcl
+foreach lib [kit_libs $corner] {
+  read_liberty $lib
 }
-read_liberty $lib_dir/fakeram_256x128.lib
 
 # Netlists
 read_verilog $shard_dir/layout/final.v

@@ -26,15 +26,10 @@ if {$level eq "fcl_top"} {
     exit 1
   }
 } else {
-  set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-  foreach vt {RVT LVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  source $root/scripts/kit_libs.tcl
+  foreach lib [kit_libs $corner] {
+    read_liberty $lib
   }
-  read_liberty $lib_dir/fakeram_256x128.lib
   read_verilog $::env(INSERTION_NETLIST)
   link_design $level
   read_spef $::env(INSERTION_SPEF)

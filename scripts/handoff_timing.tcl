@@ -4,7 +4,6 @@ set level $::env(LEVEL)
 set mode $::env(TIMING_MODE)
 set step $::env(TIMING_STEP)
 set out_dir $::env(TIMING_OUT)
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set corners {SS TT FF}
 set failures {}
 
@@ -13,19 +12,13 @@ proc fail {text} {
   puts "FAIL $text"
 }
 
-# Liberty by corner
-# The standard cells go first, since the SDC's ps and fF follow the first
-# library read. The SRAM has one view for every corner.
+# Liberty by corner (scripts/kit_libs.tcl)
+source [file dirname [file normalize [info script]]]/kit_libs.tcl
 define_corners {*}$corners
 foreach corner $corners {
-  foreach vt {RVT LVT SLVT} {
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  foreach lib [kit_libs $corner] {
+    read_liberty -corner $corner $lib
   }
-  read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
   foreach macro $::env(TIMING_MACRO_LIBS) {
     read_liberty -corner $corner [string map [list CORNER $corner] $macro]
   }
