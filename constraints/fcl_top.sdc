@@ -113,6 +113,18 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set tap [at_mean_arrival tck]
 
+# Flat port margin
+# The mean arrival that the clk port delays count from covers every register
+# that the reading sees. Flat, that is the shards' 52,488 flops as well, which
+# the top's own reading hides behind the shard views, and they arrive later
+# than the top's own flops: in run t27 the flat mean was 518.9 ps at SS
+# against 508.4 ps over the top's flops, so flat timing read the clk inputs'
+# paths 10.5 ps worse than the top did (-8.2 ps on rpt_ready into
+# u_report.offered_q[79] against the top's +7.7 ps). The flow's own reading,
+# with no mode named, takes the -max delays of the clk inputs that much later
+# and 4.5 ps more; sign-off and the flat check read each mode as written.
+set flat_port_margin [expr {$mode_named ? 0 : 15}]
+
 # TAP ports, 40% of tck in every mode
 set tap_inputs [get_ports {tap_tms tap_tdi tap_trst_n}]
 set_input_delay {*}$tap -max [expr {0.4 * 40000}] $tap_inputs
@@ -153,7 +165,7 @@ if {$scan} {
   # Ingress
   set ingress_inputs [get_ports -filter "direction == input" {ing0_* ing1_*}]
   set ingress_outputs [get_ports {ing0_tready ing1_tready}]
-  set_input_delay {*}$core -max 330 $ingress_inputs
+  set_input_delay {*}$core -max [expr {330 + $flat_port_margin}] $ingress_inputs
   set_input_delay {*}$core -min 0 $ingress_inputs
   set_output_delay {*}$core -max 330 $ingress_outputs
   set_output_delay {*}$core -min 0 $ingress_outputs
@@ -162,12 +174,12 @@ if {$scan} {
   set result_outputs [get_ports -filter "direction == output" {res0_* res1_* rpt_*}]
   set_output_delay {*}$core -max 420 $result_outputs
   set_output_delay {*}$core -min 0 $result_outputs
-  set_input_delay {*}$core -max 420 [get_ports rpt_ready]
+  set_input_delay {*}$core -max [expr {420 + $flat_port_margin}] [get_ports rpt_ready]
   set_input_delay {*}$core -min 0 [get_ports rpt_ready]
 
   # Learn
   set learn_inputs [get_ports -filter "direction == input" lrn_*]
-  set_input_delay {*}$core -max 470 $learn_inputs
+  set_input_delay {*}$core -max [expr {470 + $flat_port_margin}] $learn_inputs
   set_input_delay {*}$core -min 0 $learn_inputs
   set_output_delay {*}$core -max 470 [get_ports lrn_ready]
   set_output_delay {*}$core -min 0 [get_ports lrn_ready]
