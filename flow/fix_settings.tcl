@@ -18,3 +18,5 @@ set fix_route_attempts 4
 # each pin's limit, as the level's ECO
 set fix_slew_margin $eco_slew_margin
 set fix_cap_margin $eco_cap_margin
+# Buffers that the stage's slew repair leaves out (flow/fix_mode.tcl)
+set fix_small_buffers {BUFx2_ASAP7* BUFx3_ASAP7* BUFx4_ASAP7* BUFx4f_ASAP7* BUFx5_ASAP7*}
