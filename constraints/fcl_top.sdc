@@ -117,13 +117,15 @@ set tap [at_mean_arrival tck]
 # The mean arrival that the clk port delays count from covers every register
 # that the reading sees. Flat, that is the shards' 52,488 flops as well, which
 # the top's own reading hides behind the shard views, and they arrive later
-# than the top's own flops: in run t27 the flat mean was 518.9 ps at SS
-# against 508.4 ps over the top's flops, so flat timing read the clk inputs'
-# paths 10.5 ps worse than the top did (-8.2 ps on rpt_ready into
-# u_report.offered_q[79] against the top's +7.7 ps). The flow's own reading,
-# with no mode named, takes the -max delays of the clk inputs that much later
-# and 4.5 ps more; sign-off and the flat check read each mode as written.
-set flat_port_margin [expr {$mode_named ? 0 : 15}]
+# than the top's own flops: in run t27 at SS the flat reading referred the
+# clk inputs to 518.9 ps, the top's sign-off to 508.1 ps
+# (u_dispatch.bus_key_q[244]_reg/CLK), 10.8 ps earlier, and on the worst
+# path, rpt_ready into u_report.offered_q[79], the flat reading's capture
+# clock came 5.3 ps earlier too: -8.2 ps flat where sign-off read +7.9 ps.
+# The flow's own reading, with no mode named, takes the -max delays of the
+# clk inputs 20 ps later, those 16.1 ps and 3.9 ps more; sign-off and the
+# flat check read each mode as written.
+set flat_port_margin [expr {$mode_named ? 0 : 20}]
 
 # TAP ports, 40% of tck in every mode
 set tap_inputs [get_ports {tap_tms tap_tdi tap_trst_n}]
