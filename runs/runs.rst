@@ -780,5 +780,38 @@ commit.
      - 0 (router)
      - 46,936
      - 84.7% (with the shards)
+   * - s29
+     - shard
+     - the flow of ``6f36645`` from the tree stage on, on s28's scan database, 8 threads
+     - ``8_route``; the ECO stopped (its route session killed once for memory, then the run stopped)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 (router, first route)
+     - not read
+     - not read
+   * - t27
+     - top
+     - the flow of ``6f36645`` from the tree stage on, on t26's scan database and s28's views, 8 threads
+     - GDS, views, ``signoff run --record``: **SIGNOFF FAIL** (electrical: 2 pins over the slew limit at SS); flat timing -8.2 ps
+     - +7.9
+     - 0
+     - +10.1 FF
+     - 0
+     - 0 (router)
+     - 46,866
+     - 84.7% (with the shards)
+   * - t28
+     - top
+     - scratch: the flow of ``b14db44`` from the floorplan on, on t26's synthesis and s28's views, 8 threads
+     - under way when this table was written
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
 
 Records of the runs that decided something are in the files beside this one.

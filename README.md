@@ -11,7 +11,7 @@ macros, MBIST through an IEEE 1149.1 TAP and full scan.
 
 ![Top level with the routed shard drawn into each of its eight copies](doc/layout_top.png)
 
-The picture is the routed top (735.8 x 530.3 um) of run t26 with the routed
+The picture is the routed top (735.8 x 530.3 um) of run t27 with the routed
 shard of run s28 (164.2 x 238.7 um) drawn into each copy, the south row
 mirrored: macros in orange, standard cells in blue, decaps and fillers left
 out. The channels between shards are kept free of cells. `make picture`
@@ -23,18 +23,24 @@ The shard is **SIGNOFF PASS** in run s28, the clean rebuild: built from
 an empty `build/` by the committed flow (the shard's stages of `33b9653`,
 which are those of `8515d47`), every stage from synthesis on, eight
 threads, then `signoff run --record` (28 checks passed, every mode). The
-top of the same rebuild, run t26 (the flow of `33b9653` on s28's views),
-is **SIGNOFF OPEN** in `signoff run --record`: 28 checks passed, every
-mode and corner of slack among them (setup +6.0 ps at SS, hold +9.6 ps at
-FF), and clocks open on the one listed item, 7 clock pins over the 60 ps
-slew limit at TT (64.8 ps worst), all on one TAP leaf that holds the TAP's
-clock inverter, which the leaf reach and the ECO's clock-slew rule took
-for no leaf. `927dd2c` mends that after t26's flow, so this commit's tree
-and ECO stages are not those that built s28 and t26 (row
-`fcl_top:clocks:slew/*/TT`). Flat timing of the hierarchy now passes
-(setup +0.5 ps at SS, hold +9.6 ps at FF, t26 with s28), where t24 missed
-by 10.5 ps, and so does the flat clock check (insertion 565.6 ps against
-595, skew 92.1 ps against 100).
+top is **not signed off**. Run t27 (the flow of `6f36645` from its tree
+stage on, on s28's views; its earlier stages are t26's, whose inputs are
+unchanged) is **SIGNOFF FAIL** in `signoff run --record` on electrical
+alone: 28 checks passed, clocks among them (the TAP leaf that held t26
+open is mended, clock slew 58.9 ps at TT against 60), slack in every mode
+and corner (setup +7.9 ps at SS, hold +10.1 ps at FF), and 2 pins over
+the 320 ps slew limit at SS (358.8 and 329.0 ps) on buffers that the fix
+stage put on two scan-input repeater chains. Flat timing of the hierarchy
+misses on t27 with s28 (setup -8.2 ps at SS, from `rpt_ready`), since the
+flat reading's mean clock arrival, the reference of the port delays,
+counts the shards' later flops; the flat clock check passes (insertion
+559.7 ps against 595, skew 79.9 ps against 100). Both misses have a mend
+in the flow since t27 (`b14db44` for the fix stage's buffers, `c4403c1`
+and `ca108e5` for the port budgets), which no finished top run has
+carried yet; both stand in `signoff/pending`. A rerun of the shard by
+`6f36645`'s flow (s29) differed from s28 by one mirrored cell in its tree
+stage and was stopped before its ECO ended, so the shard's figures stay
+s28's.
 RTL freeze is declared at commit `0bd70d5` (the specification, section
 RTL freeze); the one RTL change since is the Ethernet parser's packed
 later-beat store (`bb8efeb`).
@@ -48,83 +54,66 @@ later-beat store (`bb8efeb`).
   (99.38% lines, 99.35% branches), power (86.1 mW) and the rest. Its own
   checks pass: the scan shift simulation of its 4 chains, the scan-input
   proof and the targets.
-- Top, run t26: `signoff run --record`: **SIGNOFF OPEN**, 28 checks
-  passed, clocks open (listed): slack (setup +6.0 ps at SS, hold +9.6 ps
-  at FF, every mode, with s28's derated views), electrical (worst slew
-  306.5 ps at SS against 320), IR (1.036% VDD, 1.017% VSS against 1.8%),
-  DRC of the merged GDS and LVS, goals (die 390,211 um2 against 394,000),
-  mutants (28 of 30, 18 of 20), power 723.0 mW; clock skew 82.1 ps and
-  insertion 548.4 ps in its figures, clock slew 64.8 ps at TT on
-  `u_tap.dr_shift[11]_reg/CLK`. The project's own checks on t26 with
-  s28: flat timing, the flat clock check, the scan shift simulation of all
+- Top, run t27: `signoff run --record`: **SIGNOFF FAIL**, 28 checks
+  passed, electrical failed: slack (setup +7.9 ps at SS, hold +10.1 ps at
+  FF, every mode, with s28's derated views), clocks (slew 58.9 ps at TT,
+  skew 69.4 ps, insertion 548.5 ps), IR (1.036% against 1.8%), DRC of the
+  merged GDS and LVS, goals (die 390,211 um2 against 394,000), mutants (28
+  of 30, 18 of 20), power 723.1 mW; electrical: `wire16915/A` 358.8 ps and
+  `wire16952/A` 329.0 ps at SS in every mode. The project's own checks on
+  t27 with s28: flat timing fails setup at SS (-8.2 ps, TNS -72.6 ps; hold
+  at FF +9.8 ps); the flat clock check, the scan shift simulation of all
   36 chains, the scan-input proof, the targets and the reset simulation
-  pass, and the gate-level MBIST simulation of the final netlists runs
-  all 80 macros through March C- in 3,202 core cycles.
-- Top, run t24 (the flow of `6667f49` on s26's views, before this
-  rebuild): `signoff run --record` ended SIGNOFF FAIL on clocks alone (10
-  clock pins over 60 ps at TT); flat setup missed by 10.5 ps and the flat
-  clock check missed (insertion 605.5 ps, skew 136.1 ps).
+  pass, and the gate-level MBIST simulation of the final netlists runs all
+  80 macros through March C- in 3,202 core cycles.
+- Top, run t26 (the flow of `33b9653`): SIGNOFF OPEN on one listed item,
+  7 clock pins over 60 ps at TT on the TAP leaf that t27's tree stage
+  mends; flat timing passed on t26 with s28 by 0.5 ps.
 
-What changed in the flow since t24 (record
+What changed in the flow since t26 (record
+`runs/t27_tap_leaf_flat_ports.rst`; the changes from t24 to t26 are in
 `runs/s28_t26_clean_rebuild.rst`):
 
-- Leaf reach, in the tree stage (top only). t24's 10 clock pins over the
-  slew limit sat on three leaves whose far flop lay 43.5 to 68.7 um from
-  the buffer; the worst leaf ran 46 um of M2 (1,363 ohm) and read 55.0 ps
-  at SS in the ECO's extraction, then 86.6 ps at TT at sign-off once the
-  ECO's route had laid 8.7 fF more of coupling beside it. The global router
-  keeps the clock layers for the tree's inner nets only. Every leaf whose
-  far flop lies beyond 35 um is now split into groups with sibling buffers
-  at their centres, or its buffer moved to its flops' centre (19 of 274
-  leaves in t26).
-- Derated input checks in the views. `write_timing_model` leaves the
-  SDC's derates out and takes each setup and hold check with an ideal
-  input edge, so the shard's view folded its own paths into every check
-  with no derate and no slew: t24's top read +28.7 ps on a dispatch path
-  into `u_shard3` that the flat reading gave -10.5 ps. The view stage now
-  times each input on the level's own derated timing at five input edges
-  and writes each check against `clk` as a table over the input's edge;
-  read with such a view, t24 gives -16.1 ps on that path. The top's
-  repairs therefore now see the shard's inputs as the flat reading does.
-- The top's regions aim 25 ps inside the shards' latest flop (was 40),
-  since the balanced shard tree's window is narrower than s26's.
-- A spacing rule for the shard tree's long wires, against the coupling
-  that spread t24's shard pins by 40.5 ps after extraction (11.6 ps at
-  global route), was tried and left unused: with it the global router
-  could not clear the top's overflow (scratch runs t25a and t25b).
-- Every stage that times on extracted parasitics now extracts through one
-  procedure, and both routes of the ECO and the fix stage through one
-  check (`flow/nets.tcl`).
-
-The fix stage (`flow/fix.tcl`), the shard tree's balancing and the other
-stages are as described in the records `runs/s26_s27_t24_fix_stage.rst`
-and `runs/s22_s25_t22_t23_clock_balance_and_estimate.rst`.
+- A leaf of the clock tree is a clock net whose sinks are neither tree
+  buffers nor macros (`flow/clock.tcl`), so the leaf reach and the ECO's
+  clock-slew rule take the TAP's leaf with its clock inverter: its far
+  flop moved from 77.1 to 13.5 um, and t27 passes clock slew.
+- The fix stage's slew repair uses no buffer below `BUFx6f`, since the
+  nets it makes carry no extraction there (`b14db44`).
+- The flow's own reading of the top's constraints takes the clk inputs'
+  -max delays 20 ps later than sign-off does, for the flat reading's
+  later reference and capture clock (`c4403c1`, `ca108e5`).
+- CI takes the shard through the scan stage and judges its chains; the
+  floorplan check reads the scanned database, so the `scan_chains` row is
+  gone.
+- `make signoff` runs the shard's sign-off run and own checks beside the
+  top's flow and takes sign-off flags in `SIGNOFF_ARGS`.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | core clock, shard | 0.937 ns at SS with 5% OCV | setup +0.5 ps at SS, hold +9.8 ps at FF, every mode, extracted | `signoff run --record`, s28 |
-| core clock, top | 0.937 ns at SS with 5% OCV | +6.0 ps setup at SS, +9.6 ps hold at FF, every mode, extracted, with s28's derated views | `signoff run --record`, t26 |
-| flat timing | both netlists, each shard copy's SPEF | setup +0.5 ps at SS, hold +9.6 ps at FF, every driver annotated | `make flat-sta`, t26 with s28 |
+| core clock, top | 0.937 ns at SS with 5% OCV | +7.9 ps setup at SS, +10.1 ps hold at FF, every mode, extracted, with s28's derated views | `signoff run --record`, t27 |
+| flat timing | both netlists, each shard copy's SPEF | setup -8.2 ps at SS (TNS -72.6 ps, from `rpt_ready`), hold +9.8 ps at FF, every driver annotated. **Miss** (t26 with s28: +0.5 ps, +9.6 ps) | `make flat-sta`, t27 with s28 |
 | capacity | 8,192 flows | 8,192 slots; first FAILED insert at 70.4% fill (mean of 8 seeds, worst 66.6%), so about 5,770 flows; with any sequence of moves the block stops at 85.1% (100 seeds). **Miss** | `make fill`, `make fill-limits` |
 | header interval | at most 4.0 cycles a port | 4.0 | bench `workload` |
 | insert interval | at most 16.0 cycles | 16.0 | bench `workload` |
 | latency | at most 15 cycles | 14 | bench `latency` |
-| MBIST, all 80 macros | within 20,000 core cycles | 3,261 in the RTL bench; 3,202 in the gate-level MBIST simulation of the final netlists (t26 with s28) | bench `mbist`, `make mbist-sim` |
+| MBIST, all 80 macros | within 20,000 core cycles | 3,261 in the RTL bench; 3,202 in the gate-level MBIST simulation of the final netlists (t27 with s28) | bench `mbist`, `make mbist-sim` |
 | cells, shard | planned about 24,000, locked ceiling 48,000 | 31,308 at synthesis (28,661 without buffers and ties); 38,767 placed in the final database (fillers, decaps and taps aside) | `signoff run`, s28 |
-| cells, top | planned about 18,000, locked ceiling 36,000 | 38,584 at synthesis, 35,344 without buffers; 46,936 placed (t26). **Over the ceiling** | `signoff run`, t26 |
-| SLVT share | at most 32% at each level | shard 5.6% (s28), top 5.9% (t26) | target check |
+| cells, top | planned about 18,000, locked ceiling 36,000 | 38,584 at synthesis, 35,344 without buffers; 46,866 placed (t27). **Over the ceiling** | `signoff run`, t27 |
+| SLVT share | at most 32% at each level | shard 5.6% (s28), top 5.6% (t27) | target check |
 | shard utilization | 52% routed | 52.4% | `signoff run`, s28 |
 | top aspect | about 1.4:1 | 1.388:1 (735.9 x 530.3 um) | target check, t24 |
 | channels | at most 12 um | 11.79 um in the shard, 10.08 um between shards | target check |
-| insertion delay | 595 ps flat; shares of 320 ps to a shard pin and 225 ps inside (330 and 210 until this rebuild, the specification's Clocking section) | flat 565.6 ps over 61,122 flops; the AXI4-Lite tree 590.3 ps (limit 714); shard pins 281.0 to 311.0 ps at SS; inside the shard 222.7 ps mean from its root (s28) | `make clock-check`, t26 with s28; s28's final report |
-| skew | 100 ps flat; a share of 65 ps inside a shard (50 until this rebuild) | flat 92.1 ps (473.5 to 565.6 ps); the top's own flops 476.5 to 550.2 ps; 61.2 ps in each shard copy | `make clock-check`, t26 with s28 |
-| scan | 4 chains a level, within 2%, lockups | shard 4 x 1,640/1,641 (0.06%); top 2,220/2,220/2,220/2,221 (0.05%) with 2 lockup latches; the shift simulation passes the shard's 4 chains (s28) and all 36 of the top (t26) | target check, scan shift |
-| IR drop | 0.6% shard, 1.8% top | shard 0.483% VDD, 0.444% VSS (s28); top 1.036% VDD, 1.017% VSS (t26) | `signoff run`, s28, t26 |
-| DRC, LVS, antennas | clean | shard (s28) and top (t26, merged GDS) DRC (258 rules) and LVS clean, no routing short (the kit has no antenna rules) | `signoff run`, s28, t26 |
+| insertion delay | 595 ps flat; shares of 320 ps to a shard pin and 225 ps inside (330 and 210 until the clean rebuild, the specification's Clocking section) | flat 559.7 ps over 61,122 flops; the AXI4-Lite tree 591.5 ps (limit 714); shard pins 290.7 to 304.9 ps at SS; inside the shard 222.7 ps mean from its root (s28) | `make clock-check`, t27 with s28; s28's final report |
+| skew | 100 ps flat; a share of 65 ps inside a shard (50 until the clean rebuild) | flat 79.9 ps (479.8 to 559.7 ps); the top's own flops 479.8 to 534.1 ps; 61.1 to 61.2 ps in each shard copy | `make clock-check`, t27 with s28 |
+| scan | 4 chains a level, within 2%, lockups | shard 4 x 1,640/1,641 (0.06%); top 2,220/2,220/2,220/2,221 (0.05%) with 2 lockup latches; the shift simulation passes the shard's 4 chains (s28) and all 36 of the top (t27) | target check, scan shift |
+| IR drop | 0.6% shard, 1.8% top | shard 0.483% VDD, 0.444% VSS (s28); top 1.036% VDD, 1.017% VSS (t27) | `signoff run`, s28, t27 |
+| DRC, LVS, antennas | clean | shard (s28) and top (t27, merged GDS) DRC (258 rules) and LVS clean, no routing short (the kit has no antenna rules) | `signoff run`, s28, t27 |
 | coverage | 90% of lines and branches | 99.38% lines, 99.35% branches of the shard's run; 99.54% lines, 96.89% branches of the top's bench | `signoff run`, s28; the bench's own run of `30370a4` |
-| mutants | 26 of 30 and 14 of 20 | shard 29 of 30 and 19 of 20 (s28); top 28 of 30 and 18 of 20 (t26), the survivors reasoned equivalent in `doc/test_plan.rst` | `signoff run`, s28, t26 |
+| mutants | 26 of 30 and 14 of 20 | shard 29 of 30 and 19 of 20 (s28); top 28 of 30 and 18 of 20 (t27), the survivors reasoned equivalent in `doc/test_plan.rst` | `signoff run`, s28, t27 |
 
-The shard's figures come from run s28 and the top's from run t26 where the
+The shard's figures come from run s28 and the top's from run t27 where the
 row names it, else from t24 (sources named above; the records are in
 `runs/`); the bench
 figures from the bench runs of `30370a4` and from CI. CI's run on a clean
@@ -133,11 +122,22 @@ commit after it changes only this line.
 
 ### Open items
 
-- The top is not signed off: t26 is SIGNOFF OPEN on the TAP leaf's clock
-  slew (row `fcl_top:clocks:slew/*/TT`), mended in `927dd2c` for the next
-  build, which has not run. The flat checks pass on t26 with s28: flat
-  timing (setup +0.5 ps, hold +9.6 ps) and the flat clock check
-  (insertion 565.6 ps, skew 92.1 ps, the AXI4-Lite tree 590.3 ps).
+- The top is not signed off: t27 is SIGNOFF FAIL on two slew pins at SS
+  (row `fcl_top:electrical:slew/*/SS`), which the fix stage's buffers
+  caused, and flat timing misses by 8.2 ps on `rpt_ready` (row
+  `flat_timing`). The mends (`b14db44`; `c4403c1` and `ca108e5`) came
+  after t27 and no finished top run carries them; scratch run t28 (the
+  top from its floorplan with them, on s28's views) was under way at
+  this commit. t26's TAP leaf is mended in t27, whose clock slew passes
+  with 1.1 ps to spare (worst 58.9 ps at TT against 60).
+- The shard has no run of the current flow: s29, the rerun of the shard's
+  tree and later stages by `6f36645`'s flow, differed from s28 by one
+  mirrored cell in the tree stage's legalisation and was stopped before
+  its ECO ended (once killed for memory beside t27's sign-off run). A
+  shard built again thus changes the views, and the top must be built on
+  them from its floorplan.
+- Release 1.0 is not made: it needs both levels signed off from one clean
+  run of `make signoff`.
 - The shard pins' spread after extraction (40.5 ps in t24 against 11.6 ps
   at global route) comes from the coupling on the shard tree's branch
   wires (0.1 to 26.7 fF against 9 to 18 fF to ground). The spacing rule
