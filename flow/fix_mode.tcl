@@ -59,10 +59,11 @@ set pins_before [net_pins]
 if {$mode in $fix_setup_modes} {
   # A net that repair_design makes here carries no extraction, so the
   # buffer that it puts on a long net is sized by pin load alone: in run
-  # t27 the mbist session split a 220 um net between two BUFx16f with a
-  # BUFx2, whose 153 um to the far BUFx16f read 358.8 ps at SS after the
-  # stage's route (sign-off's limit is 320). Its buffers are therefore at
-  # least the ECO's wire buffer (eco_net_buffer, BUFx6f).
+  # t27 the mbist session split the 234 um repeater net of test_si[11]
+  # between two BUFx16f with a BUFx2, whose 153 um to the far BUFx16f read
+  # 358.8 ps at SS after the stage's route (sign-off's limit is 320). Its
+  # buffers are therefore at least the ECO's wire buffer (eco_net_buffer,
+  # BUFx6f).
   set small_buffers [get_lib_cells $fix_small_buffers]
   set_dont_use $small_buffers
   with_case_ports_free { repair_design -slew_margin $fix_slew_margin -cap_margin $fix_cap_margin }
