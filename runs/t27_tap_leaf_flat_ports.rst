@@ -14,7 +14,7 @@ The sign-off run and the project's own checks ran in the snapshot of
 s29 was to be the shard built again by the same flow, beside t27, in a
 folder of its own. Its tree stage differs from s28's in one cell: the
 legaliser's mirroring step turned 14,722 instances against s28's 14,721
-(``DPL-0020``; the stage's log is otherwise the same line for line), so a
+(``DPL-0020``; apart from run times and the HPWL after it, 0.5 um apart, the stage's log is the same line for line), so a
 shard built again cannot give the same views, and a top on them would start
 again from its floorplan. s29's ECO route was stopped once by the kernel's
 out-of-memory killer (22 GB, beside t27's sign-off run and own checks), and
@@ -35,8 +35,7 @@ t26 failed clock slew at TT on 7 pins of ``clknet_4_5_0_tap_tck``, a leaf
 holding the TAP's clock inverter beside ten flops up to 77.1 um from its
 buffer, which the leaf reach and the ECO took for no leaf. t27's tree stage
 moved that buffer to its sinks' centre (far sink 77.1 to 13.5 um;
-``reports/6_clock_leaves.rpt``: 20 of 275 leaves split or moved, 275 in
-all). At global route (10 minutes, no overflow) the flow's clock estimate,
+``reports/6_clock_leaves.rpt``: 20 of 275 leaves split or moved). At global route (10 minutes, no overflow) the flow's clock estimate,
 read by the record's probe, put the worst clock pin at 80.8 ps at SS on
 the shard pin ``u_shard0/clk``, where t26's read 86.3 ps at
 ``u_tap.dr_shift[11]_reg/CLK``; setup +1.0 ps at SS (t26: -11.3), hold

@@ -117,8 +117,9 @@ The shard's figures come from run s28 and the top's from run t27 where the
 row names it, else from t24 (sources named above; the records are in
 `runs/`); the bench
 figures from the bench runs of `30370a4` and from CI. CI's run on a clean
-clone of `67ffba7` passed (8 passed, 0 failed, 687 s, empty HOME); the
-commit after it changes only this line.
+clone of `714d783` passed (10 passed, 0 failed, 738 s, empty HOME); the
+commits after it change only a comment in `flow/fix_mode.tcl`, the
+wording of the t27 record and this line.
 
 ### Open items
 
