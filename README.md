@@ -119,7 +119,8 @@ row names it, else from t24 (sources named above; the records are in
 figures from the bench runs of `30370a4` and from CI. CI's run on a clean
 clone of `714d783` passed (10 passed, 0 failed, 738 s, empty HOME); the
 commits after it change only a comment in `flow/fix_mode.tcl`, the
-wording of the t27 record and this line.
+wording of the t27 record, the `top_cells` row's list of runs and this
+line.
 
 ### Open items
 
