@@ -37,7 +37,9 @@ counts the shards' later flops; the flat clock check passes (insertion
 559.7 ps against 595, skew 79.9 ps against 100). Both misses have a mend
 in the flow since t27 (`b14db44` for the fix stage's buffers, `c4403c1`
 and `ca108e5` for the port budgets), which no finished top run has
-carried yet; both stand in `signoff/pending`. A rerun of the shard by
+carried yet. The flat miss stands in `signoff/pending`; the slew row is
+taken out ahead of the release run, so that sign-off judges the mend and
+fails the top if the two pins still miss. A rerun of the shard by
 `6f36645`'s flow (s29) differed from s28 by one mirrored cell in its tree
 stage and was stopped before its ECO ended, so the shard's figures stay
 s28's.
@@ -125,7 +127,8 @@ line.
 ### Open items
 
 - The top is not signed off: t27 is SIGNOFF FAIL on two slew pins at SS
-  (row `fcl_top:electrical:slew/*/SS`), which the fix stage's buffers
+  (no longer listed in `signoff/pending`, so that the release run's
+  sign-off judges the mend), which the fix stage's buffers
   caused, and flat timing misses by 8.2 ps on `rpt_ready` (row
   `flat_timing`). The mends (`b14db44`; `c4403c1` and `ca108e5`) came
   after t27 and no finished top run carries them; scratch run t28 (the
