@@ -5,6 +5,8 @@ LEVEL ?= fcl_shard
 BUILD := build/$(LEVEL)
 THREADS ?= 4
 SIGNOFF_JOBS ?= 4
+# Threads of each flow stage in make signoff; the runs repeat exactly only at one count
+SIGNOFF_THREADS ?= 8
 
 export LEVEL BUILD THREADS
 
@@ -41,7 +43,7 @@ test:
 	bash .ci/checks
 
 signoff:
-	scripts/signoff.sh
+	THREADS=$(SIGNOFF_THREADS) scripts/signoff.sh
 
 model:
 	bash protocol/run_models.sh

@@ -2,7 +2,7 @@
 # Both levels from their RTL to GDS, the signoff command, and the project's own checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
-THREADS=${THREADS:-8}
+THREADS=${THREADS:-8}  # make signoff passes SIGNOFF_THREADS (8)
 SIGNOFF_JOBS=${SIGNOFF_JOBS:-6}
 # Flags for each signoff run, such as --record or --release
 SIGNOFF_ARGS=${SIGNOFF_ARGS:-}
