@@ -45,6 +45,14 @@ test:
 signoff:
 	THREADS=$(SIGNOFF_THREADS) scripts/signoff.sh
 
+# Figures of the integration notes, from the hand-off and the flat checks
+# INTEGRATION_ARGS names the runs and the commit, such as
+# --shard-run s28 --top-run t26 --flat-run "t27 with s28" --commit 33b9653
+.PHONY: integration-figures
+integration-figures:
+	python3 scripts/integration_figures.py --handoff $(HANDOFF_ROOT) --flat build/flat $(INTEGRATION_ARGS) \
+	  --out doc/integration_figures.rst
+
 model:
 	bash protocol/run_models.sh
 

@@ -208,6 +208,7 @@ needs Debian's `rumur`.
 | `make LEVEL=fcl_shard final gds abstract` | the shard through routing, the ECO stage and the VT stage to its final database, GDS and views (`place`, `cts`, `groute`, `route`, `eco`, `eco2`, `vt` stop earlier; `ECO_LEVELS` names the levels that take the ECO stage and `ECO2_LEVELS`, empty by default, those that take a second round of it, `8_eco2`, on the first one's route; every level takes the VT stage) |
 | `make LEVEL=fcl_top final gds views` | the top on the shard's final views, with the shard's GDS merged; its ECO stage first runs `flow/eco_hold.tcl` for the hold of the port paths in the scan modes, and every level's ECO runs its second repair and detailed route in a session of its own (`flow/eco_route.tcl`) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, the four modes' SDC, scan chain and TAP descriptions and a manifest of both levels in `build/handoff`, each view opened once by a tool that reads it (`doc/handoff.rst`) |
+| `make integration-figures` | the run-dependent figures of the integration notes (`doc/integration_figures.rst`) from `build/handoff` and `build/flat`, with the runs and commit in `INTEGRATION_ARGS` |
 | `make LEVEL=... check-targets scan-input-check`, `make flat-sta clock-check reset-sim mbist-sim` | the project's own checks of the final levels, each with a `-bad` case that must fail |
 | `make LEVEL=fcl_shard scan scan-check scan-sim` | scan stage, chain check and shift simulation |
 | `make model` | Murphi models (outside CI) |
