@@ -241,9 +241,9 @@ Pins
      - M4, M6
      - ``test_mode``, ``test_se``, ``test_si``, ``test_so``, ``ing1_``, ``lrn_``
    * - west
-     - 264.14 to 266.14
+     - 265.16
      - M4
-     - ``clk``, ``rst_n``
+     - ``rst_n``
    * - west
      - 268.14 to 523.96
      - M4, M6
@@ -252,9 +252,15 @@ Pins
      - 244.0 to 286.28
      - M4, M6
      - ``res1_``, ``rpt_``, ``res0_``
+   * - north
+     - x 388.09
+     - M5
+     - ``clk``
 
 Ingress 0 is on the north half of the west edge and ingress 1 on the south
-half, with ``clk`` and ``rst_n`` at the spine centre. The 370 result and
+half, with ``rst_n`` at the spine centre. ``clk`` is on the north edge, where
+the clock trunk comes down the channel between the middle columns of shards
+to the spine. The 370 result and
 report pins share the 42 of the spine on the east edge, which is one pin
 every 0.114 with M4 and M6 alternating.
 

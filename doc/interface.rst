@@ -606,10 +606,11 @@ Resets
      - the TAP controller, instruction and data registers
      - a running MBIST is aborted and the tables cleared as above
 
-No port accepts a transfer while the logic behind it is in reset. Each raw
-reset reaches its logic through a two-stage synchronizer, so the logic is in
-reset from the second rising edge after the raw reset is asserted until the
-second rising edge after it is released. Registers with a synchronous reset
+No port accepts a transfer while the logic behind it is in reset. ``rst_n``
+and ``s_axil_aresetn`` each reach their logic through a two-stage
+synchronizer, so the logic is in reset from the second rising edge after the
+raw reset is asserted until the second rising edge after it is released.
+``tap_trst_n`` clears the TAP registers directly, as IEEE 1149.1 has it. Registers with a synchronous reset
 clear at the rising edge that follows, so a counter read or a DSCP lookup
 in the first cycle of the reset still sees the old value. ``ingN_tready`` and ``lrn_ready``
 are low in every cycle in which the core logic is in reset, stay low until the
