@@ -45,6 +45,14 @@ test:
 signoff:
 	THREADS=$(SIGNOFF_THREADS) scripts/signoff.sh
 
+# Release bars on the levels that make signoff built and recorded; a
+# release run compares its figures with runs/signoff.csv, which only a run
+# of its own may write
+.PHONY: release
+release:
+	signoff run signoff/fcl_shard.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release_fcl_shard
+	signoff run signoff/fcl_top.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release_fcl_top
+
 # Figures of the integration notes, from the hand-off and the flat checks
 # INTEGRATION_ARGS names the runs and the commit, such as
 # --shard-run s28 --top-run t26 --flat-run "t27 with s28" --commit 33b9653

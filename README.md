@@ -203,7 +203,8 @@ needs Debian's `rumur`.
 | command | what it does |
 |---|---|
 | `make test` | the CI checks, which `.ci/run` calls: lock, design, bench, coverage and mutants through `signoff`, the shard's flow through placement and the scan stage, the top's synthesis, `signoff run --early` on both, the floorplan check on the scanned shard and the chain check, each with its bad case |
-| `make signoff` | both levels from the RTL to GDS, `signoff run` on each (flags such as `--record` or `--release` in `SIGNOFF_ARGS`; eight threads a stage, `SIGNOFF_THREADS`), and the project's own checks on the final levels; the shard's sign-off run and own checks go beside the top's flow (`scripts/signoff.sh`) |
+| `make signoff` | both levels from the RTL to GDS, `signoff run` on each (flags such as `--record` in `SIGNOFF_ARGS`; eight threads a stage, `SIGNOFF_THREADS`), and the project's own checks on the final levels; the shard's sign-off run and own checks go beside the top's flow (`scripts/signoff.sh`) |
+| `make release` | `signoff run --release` on both levels as `make signoff` left them, each in its own folder; the release compares its figures with `runs/signoff.csv`, so the recorded run comes first |
 | `make bench` | the testbench on the RTL through `signoff`, both levels |
 | `make LEVEL=fcl_shard final gds abstract` | the shard through routing, the ECO stage and the VT stage to its final database, GDS and views (`place`, `cts`, `groute`, `route`, `eco`, `eco2`, `vt` stop earlier; `ECO_LEVELS` names the levels that take the ECO stage and `ECO2_LEVELS`, empty by default, those that take a second round of it, `8_eco2`, on the first one's route; every level takes the VT stage) |
 | `make LEVEL=fcl_top final gds views` | the top on the shard's final views, with the shard's GDS merged; its ECO stage first runs `flow/eco_hold.tcl` for the hold of the port paths in the scan modes, and every level's ECO runs its second repair and detailed route in a session of its own (`flow/eco_route.tcl`) |
