@@ -31,7 +31,7 @@ step() {
   tail -n 1 "$log" | sed 's/^/    /'
 }
 
-# A verdict of OPEN exits 0, so the verdict line is read as well
+# A verdict of OPEN exits 0, so the report's verdict (PASS, OPEN, ...) is read as well
 verdict() {
   local config=$1
   shift
@@ -41,7 +41,7 @@ verdict() {
   ((status == 0)) || return "$status"
   local report=build/signoff/$(basename "$config" .toml)/report.json
   [[ -f $report ]] || { echo "no $report"; return 1; }
-  python3 -c 'import json, sys; v = json.load(open(sys.argv[1]))["verdict"]; print(v); sys.exit(v != "SIGNOFF PASS")' "$report"
+  python3 -c 'import json, sys; v = json.load(open(sys.argv[1]))["verdict"]; print(v); sys.exit(v != "PASS")' "$report"
 }
 
 # Steps beside the top's flow
