@@ -804,7 +804,29 @@ commit.
      - 84.7% (with the shards)
    * - t28
      - top
-     - scratch: the flow of ``b14db44`` from the floorplan on, on t26's synthesis and s28's views, 8 threads
+     - scratch: the flow of ``b14db44`` from the floorplan on, on t26's synthesis and s28's views, 8 threads (the fix stage 6 on its restart)
+     - ``8_fix``, stopped: its stages to global route had read the port margin at 15 ps, so on its restart the route's stamp no longer matched, and the run was stopped to leave the router's memory to s30
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - s30
+     - shard
+     - ``make signoff`` in a clean clone with an empty ``build/``: the flow stages by ``0b80e8b``, whose run stopped at the top's floorplan, sign-off by ``a3e76cc`` on the same folder (the stage inputs are the same), 8 threads
+     - GDS, views, ``signoff run --record``: **SIGNOFF PASS**
+     - +1.1
+     - 0
+     - +9.8 FF
+     - 0
+     - 0 (router)
+     - 38,769
+     - 52.4%
+   * - t29
+     - top
+     - ``make signoff`` of ``a3e76cc`` in s30's folder, from the top's floorplan on s30's views, 8 threads
      - under way when this table was written
      - not read
      - not read

@@ -1,0 +1,117 @@
+Runs s30 and t29: make signoff from a clean clone
+=================================================
+
+The release needs both levels built and signed off by one ``make signoff``
+from a clean checkout. We cloned main into an empty folder, linked
+``build/`` to an empty folder, and started ``make signoff``. The shard went
+through every stage, and the run then showed four defects in
+``make signoff`` itself, which no earlier run had met because the levels
+had always been built by ``make LEVEL=...`` directly.
+
+Defects in make signoff
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - seen
+     - cause
+     - fix
+   * - the first start ran every stage on 4 threads
+     - the Makefile's ``THREADS ?= 4`` is exported, so the script's own
+       default of 8 never applied
+     - ``SIGNOFF_THREADS`` (8) is passed to the script (``0b80e8b``). The
+       first start was stopped after two minutes and the folder emptied.
+   * - ``top_flow`` failed in 37 s with ``FLW-0102``, "constraints/fcl_shard.sdc
+       names objects that do not exist", at the top's floorplan
+     - make exports ``SDC_FILES`` of its own level, the shard, and the top's
+       ``SDC_FILES ?=`` took it from the environment
+     - the script clears the level settings that a calling make exports
+       (``a3e76cc``)
+   * - both sign-off runs stopped at once with "SIGNOFF ERROR: CI and
+       releases compare figures with the record; write it in a run of your own"
+     - ``--record`` and ``--release`` were given together
+     - ``make signoff`` records, and ``make release`` then runs
+       ``signoff run --release`` on both levels in folders of their own
+       (``a3e76cc``)
+   * - the shard's sign-off step was counted FAIL on a SIGNOFF PASS
+     - the script compared the report's verdict with "SIGNOFF PASS", where
+       the report holds "PASS"
+     - ``ee9afc9``, seen passing on s30's report and failing on t27's
+   
+The flow stages' inputs are the same in ``0b80e8b`` and ``a3e76cc``, so the
+second start ran in the same folder. Its content stamps kept every shard
+stage (``shard_flow`` took 2 s), the shard's sign-off and own checks ran
+beside the top's flow, and the top started at its floorplan.
+
+Shard s30
+---------
+
+The shard's stages repeat s28 exactly up to the VT stage (the tree stage
+mirrors 14,721 cells in both, and global route and the ECO read the same
+figures). The fix stage differs, since ``b14db44`` keeps its slew repair to
+``BUFx6f`` and up: its mbist session inserted 69 buffers in 71 nets, where
+s28's inserted 67.
+
+.. list-table:: Sign-off figures, ``signoff run --record``
+   :header-rows: 1
+
+   * - figure
+     - s28
+     - s30
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - setup at SS
+     - +0.5 ps
+     - +1.1 ps
+   * - hold at FF
+     - +9.8 ps
+     - +9.8 ps
+   * - worst slew at SS
+     - 315.7 ps
+     - 315.7 ps (``_49981_/B2``)
+   * - clock slew at TT, skew, port skew
+     - 54.4, 57.5, 23.2 ps
+     - 54.4, 57.5, 23.2 ps
+   * - IR drop VDD, VSS
+     - 0.483%, 0.444%
+     - 0.483%, 0.444%
+   * - power
+     - 86.06 mW
+     - 86.06 mW
+   * - placed cells, wire
+     - 38,767, 626,676 um
+     - 38,769, 626,669 um
+
+The shard's own checks passed on s30: the scan shift simulation of its 4
+chains (59 s), the scan-input proof and the targets. Sign-off took 1,037 s.
+
+.. list-table:: Stage times of s30, 8 threads
+   :header-rows: 1
+
+   * - stage
+     - minutes
+   * - synthesis to placement, scan
+     - 7
+   * - clock tree
+     - 4
+   * - global route
+     - 11
+   * - detailed route
+     - 31.5
+   * - ECO, with its route
+     - 36.5
+   * - VT
+     - 1
+   * - fix, two route attempts
+     - 28
+   * - final, GDS, views
+     - 3.5
+
+Top t29
+-------
+
+t29 is the top's flow of ``a3e76cc`` from its floorplan on s30's views, the
+first top run with the fix stage's buffer rule and the flow's port margin
+from its floorplan on. It was under way when this record was written.

@@ -19,43 +19,48 @@ draws it from the most advanced databases in `build/`.
 
 ## Status
 
-The shard is **SIGNOFF PASS** in run s28, the clean rebuild: built from
-an empty `build/` by the committed flow (the shard's stages of `33b9653`,
-which are those of `8515d47`), every stage from synthesis on, eight
-threads, then `signoff run --record` (28 checks passed, every mode). The
-top is **not signed off**. Run t27 (the flow of `6f36645` from its tree
-stage on, on s28's views; its earlier stages are t26's, whose inputs are
-unchanged) is **SIGNOFF FAIL** in `signoff run --record` on electrical
-alone: 28 checks passed, clocks among them (the TAP leaf that held t26
-open is mended, clock slew 58.9 ps at TT against 60), slack in every mode
-and corner (setup +7.9 ps at SS, hold +10.1 ps at FF), and 2 pins over
-the 320 ps slew limit at SS (358.8 and 329.0 ps) on buffers that the fix
-stage put on two scan-input repeater chains. Flat timing of the hierarchy
-misses on t27 with s28 (setup -8.2 ps at SS, from `rpt_ready`), since the
-flat reading's mean clock arrival, the reference of the port delays,
-counts the shards' later flops; the flat clock check passes (insertion
-559.7 ps against 595, skew 79.9 ps against 100). Both misses have a mend
-in the flow since t27 (`b14db44` for the fix stage's buffers, `c4403c1`
-and `ca108e5` for the port budgets), which no finished top run has
-carried yet. The flat miss stands in `signoff/pending`; the slew row is
-taken out ahead of the release run, so that sign-off judges the mend and
-fails the top if the two pins still miss. A rerun of the shard by
-`6f36645`'s flow (s29) differed from s28 by one mirrored cell in its tree
-stage and was stopped before its ECO ended, so the shard's figures stay
-s28's.
+The shard is **SIGNOFF PASS** in run s30, built by `make signoff` in a
+clean clone with an empty `build/`: every stage from synthesis on, eight
+threads, then `signoff run --record` (28 checks passed, every mode). Its
+stages repeat s28's up to the VT stage, and its fix stage uses the
+buffer rule of `b14db44`. The top is **not signed off**. Its build by the
+same `make signoff`, run t29 from its floorplan on s30's views, was
+under way at this commit. The last finished top run, t27 (the
+flow of `6f36645` from its tree stage on, on s28's views), is **SIGNOFF
+FAIL** in `signoff run --record` on electrical alone: 28 checks passed,
+clocks among them (clock slew 58.9 ps at TT against 60), slack in every
+mode and corner (setup +7.9 ps at SS, hold +10.1 ps at FF), and 2 pins
+over the 320 ps slew limit at SS (358.8 and 329.0 ps) on buffers that the
+fix stage put on two scan-input repeater chains. Flat timing of the
+hierarchy misses on t27 with s28 (setup -8.2 ps at SS, from `rpt_ready`),
+since the flat reading's mean clock arrival, the reference of the port
+delays, counts the shards' later flops; the flat clock check passes
+(insertion 559.7 ps against 595, skew 79.9 ps against 100). Both misses
+have a mend in the flow since t27 (`b14db44` for the fix stage's buffers,
+`c4403c1` and `ca108e5` for the port budgets), which t29 is the first top
+run to carry. The flat miss stands in `signoff/pending`; the slew row is
+taken out, so that sign-off judges the mend and fails the top if the two
+pins still miss.
+`make signoff` had not run end to end before s30. Its first start showed
+four defects in the script, each mended before the top's build
+(`runs/s30_t29_release_build.rst`): make's thread default of 4 reached
+the stages, the shard's SDC reached the top's floorplan (FLW-0102),
+`--record` and `--release` cannot go in one run, and a SIGNOFF PASS
+report was read as a failure.
 RTL freeze is declared at commit `0bd70d5` (the specification, section
 RTL freeze); the one RTL change since is the Ethernet parser's packed
 later-beat store (`bb8efeb`).
 
-- Shard, run s28: `signoff run --record`: **SIGNOFF PASS**, 28 checks
-  passed: slack (setup +0.5 ps at SS, hold +9.8 ps at FF, every mode),
+- Shard, run s30: `signoff run --record`: **SIGNOFF PASS**, 28 checks
+  passed: slack (setup +1.1 ps at SS, hold +9.8 ps at FF, every mode),
   electrical (no pin over 320 ps, worst 315.7 ps at SS), clocks (54.4 ps
   of clock slew at TT, skew 57.5 ps, port skew 23.2 ps against 46.9), IR
   (0.483% VDD, 0.444% VSS against 0.6%), DRC (258 rules), LVS, goals (die
   39,182 um2 against 39,600), mutants (29 of 30, 19 of 20), coverage
   (99.38% lines, 99.35% branches), power (86.1 mW) and the rest. Its own
   checks pass: the scan shift simulation of its 4 chains, the scan-input
-  proof and the targets.
+  proof and the targets. s28, the clean rebuild before it, gave the same
+  figures but setup (+0.5 ps).
 - Top, run t27: `signoff run --record`: **SIGNOFF FAIL**, 28 checks
   passed, electrical failed: slack (setup +7.9 ps at SS, hold +10.1 ps at
   FF, every mode, with s28's derated views), clocks (slew 58.9 ps at TT,
@@ -93,7 +98,7 @@ What changed in the flow since t26 (record
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, shard | 0.937 ns at SS with 5% OCV | setup +0.5 ps at SS, hold +9.8 ps at FF, every mode, extracted | `signoff run --record`, s28 |
+| core clock, shard | 0.937 ns at SS with 5% OCV | setup +1.1 ps at SS, hold +9.8 ps at FF, every mode, extracted | `signoff run --record`, s30 |
 | core clock, top | 0.937 ns at SS with 5% OCV | +7.9 ps setup at SS, +10.1 ps hold at FF, every mode, extracted, with s28's derated views | `signoff run --record`, t27 |
 | flat timing | both netlists, each shard copy's SPEF | setup -8.2 ps at SS (TNS -72.6 ps, from `rpt_ready`), hold +9.8 ps at FF, every driver annotated. **Miss** (t26 with s28: +0.5 ps, +9.6 ps) | `make flat-sta`, t27 with s28 |
 | capacity | 8,192 flows | 8,192 slots; first FAILED insert at 70.4% fill (mean of 8 seeds, worst 66.6%), so about 5,770 flows; with any sequence of moves the block stops at 85.1% (100 seeds). **Miss** | `make fill`, `make fill-limits` |
@@ -101,21 +106,21 @@ What changed in the flow since t26 (record
 | insert interval | at most 16.0 cycles | 16.0 | bench `workload` |
 | latency | at most 15 cycles | 14 | bench `latency` |
 | MBIST, all 80 macros | within 20,000 core cycles | 3,261 in the RTL bench; 3,202 in the gate-level MBIST simulation of the final netlists (t27 with s28) | bench `mbist`, `make mbist-sim` |
-| cells, shard | planned about 24,000, locked ceiling 48,000 | 31,308 at synthesis (28,661 without buffers and ties); 38,767 placed in the final database (fillers, decaps and taps aside) | `signoff run`, s28 |
+| cells, shard | planned about 24,000, locked ceiling 48,000 | 31,308 at synthesis (28,661 without buffers and ties); 38,769 placed in the final database (s30) (fillers, decaps and taps aside) | `signoff run`, s28 |
 | cells, top | planned about 18,000, locked ceiling 36,000 | 38,584 at synthesis, 35,344 without buffers; 46,866 placed (t27). **Over the ceiling** | `signoff run`, t27 |
-| SLVT share | at most 32% at each level | shard 5.6% (s28), top 5.6% (t27) | target check |
-| shard utilization | 52% routed | 52.4% | `signoff run`, s28 |
+| SLVT share | at most 32% at each level | shard 5.6% (s30), top 5.6% (t27) | target check |
+| shard utilization | 52% routed | 52.4% | `signoff run`, s30 |
 | top aspect | about 1.4:1 | 1.388:1 (735.9 x 530.3 um) | target check, t24 |
 | channels | at most 12 um | 11.79 um in the shard, 10.08 um between shards | target check |
 | insertion delay | 595 ps flat; shares of 320 ps to a shard pin and 225 ps inside (330 and 210 until the clean rebuild, the specification's Clocking section) | flat 559.7 ps over 61,122 flops; the AXI4-Lite tree 591.5 ps (limit 714); shard pins 290.7 to 304.9 ps at SS; inside the shard 222.7 ps mean from its root (s28) | `make clock-check`, t27 with s28; s28's final report |
 | skew | 100 ps flat; a share of 65 ps inside a shard (50 until the clean rebuild) | flat 79.9 ps (479.8 to 559.7 ps); the top's own flops 479.8 to 534.1 ps; 61.1 to 61.2 ps in each shard copy | `make clock-check`, t27 with s28 |
 | scan | 4 chains a level, within 2%, lockups | shard 4 x 1,640/1,641 (0.06%); top 2,220/2,220/2,220/2,221 (0.05%) with 2 lockup latches; the shift simulation passes the shard's 4 chains (s28) and all 36 of the top (t27) | target check, scan shift |
-| IR drop | 0.6% shard, 1.8% top | shard 0.483% VDD, 0.444% VSS (s28); top 1.036% VDD, 1.017% VSS (t27) | `signoff run`, s28, t27 |
-| DRC, LVS, antennas | clean | shard (s28) and top (t27, merged GDS) DRC (258 rules) and LVS clean, no routing short (the kit has no antenna rules) | `signoff run`, s28, t27 |
-| coverage | 90% of lines and branches | 99.38% lines, 99.35% branches of the shard's run; 99.54% lines, 96.89% branches of the top's bench | `signoff run`, s28; the bench's own run of `30370a4` |
-| mutants | 26 of 30 and 14 of 20 | shard 29 of 30 and 19 of 20 (s28); top 28 of 30 and 18 of 20 (t27), the survivors reasoned equivalent in `doc/test_plan.rst` | `signoff run`, s28, t27 |
+| IR drop | 0.6% shard, 1.8% top | shard 0.483% VDD, 0.444% VSS (s30); top 1.036% VDD, 1.017% VSS (t27) | `signoff run`, s30, t27 |
+| DRC, LVS, antennas | clean | shard (s30) and top (t27, merged GDS) DRC (258 rules) and LVS clean, no routing short (the kit has no antenna rules) | `signoff run`, s28, t27 |
+| coverage | 90% of lines and branches | 99.38% lines, 99.35% branches of the shard's run; 99.54% lines, 96.89% branches of the top's bench | `signoff run`, s30; the bench's own run of `30370a4` |
+| mutants | 26 of 30 and 14 of 20 | shard 29 of 30 and 19 of 20 (s30); top 28 of 30 and 18 of 20 (t27), the survivors reasoned equivalent in `doc/test_plan.rst` | `signoff run`, s28, t27 |
 
-The shard's figures come from run s28 and the top's from run t27 where the
+The shard's figures come from run s30 and the top's from run t27 where the
 row names it, else from t24 (sources named above; the records are in
 `runs/`); the bench
 figures from the bench runs of `30370a4` and from CI. CI's run on a clean
@@ -131,18 +136,19 @@ line.
   sign-off judges the mend), which the fix stage's buffers
   caused, and flat timing misses by 8.2 ps on `rpt_ready` (row
   `flat_timing`). The mends (`b14db44`; `c4403c1` and `ca108e5`) came
-  after t27 and no finished top run carries them; scratch run t28 (the
-  top from its floorplan with them, on s28's views) was under way at
-  this commit. t26's TAP leaf is mended in t27, whose clock slew passes
+  after t27, and t29 is the first top run to carry them; scratch run t28
+  was stopped in its fix stage to leave the router's memory to s30. t26's TAP leaf is mended in t27, whose clock slew passes
   with 1.1 ps to spare (worst 58.9 ps at TT against 60).
-- The shard has no run of the current flow: s29, the rerun of the shard's
-  tree and later stages by `6f36645`'s flow, differed from s28 by one
-  mirrored cell in the tree stage's legalisation and was stopped before
-  its ECO ended (once killed for memory beside t27's sign-off run). A
-  shard built again thus changes the views, and the top must be built on
-  them from its floorplan.
-- Release 1.0 is not made: it needs both levels signed off from one clean
-  run of `make signoff`.
+- Release 1.0 is not made: it needs both levels signed off by one
+  `make signoff` from a clean checkout, with `--record`, and then
+  `make release` (`signoff run --release` on both levels, which compares
+  its figures with that record).
+- `make handoff` fails on s30 at its slack step: the written SDCs of the
+  scan modes read setup at SS 2.09 ps from sign-off's (5,605.90 against
+  5,603.81 ps), against the step's 2 ps bound. The written SDC names one
+  reference register for every corner, where sign-off takes one a corner
+  (1.39 ps apart at SS in the scan modes); the rest of the difference is
+  not yet explained.
 - The shard pins' spread after extraction (40.5 ps in t24 against 11.6 ps
   at global route) comes from the coupling on the shard tree's branch
   wires (0.1 to 26.7 fF against 9 to 18 fF to ground). The spacing rule
