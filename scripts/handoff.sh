@@ -236,6 +236,7 @@ for mode in $MODES; do
   for timing_step in write check; do
     step timing_${mode}_$timing_step "^\(wrote\|TIMING VIEWS PASS\)" env LEVEL=$LEVEL TIMING_MODE=$mode \
       TIMING_STEP=$timing_step TIMING_OUT=$partial TIMING_MACRO_LIBS="$macro_libs" TIMING_NETLIST=$partial/$LEVEL.v \
+      TIMING_SIGNOFF_DIR=$SIGNOFF_DIR \
       TIMING_SPEF=$partial/${LEVEL}_CORNER.spef TIMING_SDC=constraints/$LEVEL.sdc \
       "$STA" -no_init -no_splash -threads "$THREADS" -exit scripts/handoff_timing.tcl
   done
@@ -248,23 +249,26 @@ step slack "^slack agrees" python3 - "$partial" "$REPORT" "$MODES" <<'EOF'
 import csv, json, sys
 folder, report, modes = sys.argv[1], sys.argv[2], sys.argv[3].split()
 figures = json.load(open(report))["figures"]
-rows = [["mode", "corner", "setup_ps", "signoff_setup_ps", "hold_ps", "signoff_hold_ps"]]
-worst = 0.0
+rows = [["mode", "corner", "setup_ps", "signoff_setup_ps", "hold_ps", "signoff_hold_ps", "reference_offset_ps"]]
+misses = []
 for mode in modes:
     for row in csv.DictReader(open(f"{folder}/slack_{mode}.tsv"), delimiter="\t"):
         signed = [1000 * figures[f"{side}_slack_{mode}_{row['corner']}_ns"] for side in ("setup", "hold")]
         mine = [float(row["setup_ps"]), float(row["hold_ps"])]
-        worst = max(worst, *(abs(a - b) for a, b in zip(mine, signed)))
-        rows.append([mode, row["corner"], f"{mine[0]:.2f}", f"{signed[0]:.2f}", f"{mine[1]:.2f}", f"{signed[1]:.2f}"])
+        offset = float(row["reference_offset_ps"])
+        # Both slacks and the offset are written to 0.01 ps
+        for side, a, b in zip(("setup", "hold"), mine, signed):
+            if abs(a - b) > offset + 0.05:
+                misses.append(f"{side} {mode} {row['corner']}: {a:.2f} against {b:.2f} ps, reference offset {offset:.2f} ps")
+        rows.append([mode, row["corner"], f"{mine[0]:.2f}", f"{signed[0]:.2f}", f"{mine[1]:.2f}", f"{signed[1]:.2f}", f"{offset:.2f}"])
 with open(f"{folder}/slack.tsv", "w") as out:
     for row in rows:
         out.write("\t".join(row) + "\n")
         print(" ".join(row))
-# One reference register serves all three corners here, where sign-off
-# picks one a corner, so port paths may move by a picosecond or so.
-print(f"largest difference from sign-off {worst:.2f} ps")
-if worst <= 2.0:
-    print("slack agrees with sign-off within 2 ps")
+for miss in misses:
+    print(f"differs from sign-off by more than the reference offset: {miss}")
+if not misses:
+    print("slack agrees with sign-off within the reference registers' offset")
 EOF
 rm -f "$partial"/slack_*.tsv
 sources+=("slack.tsv	the written SDCs on the netlist and SPEF, and $REPORT	written by the hand-off")

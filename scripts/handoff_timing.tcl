@@ -102,15 +102,84 @@ if {$coverage ne ""} {
   puts "check_setup: no unconstrained endpoint, unclocked register, loop or clock conflict"
 }
 
+# Reference registers of the port delays, by direction, limit and port
+proc reference_pins {sdc_file} {
+  set refs {}
+  set text [open $sdc_file]
+  foreach line [split [read $text] \n] {
+    if {[regexp {^set_(input|output)_delay .* -(min|max) .*-reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]$} $line -> direction limit pin port]} {
+      dict set refs "$direction $limit $port" $pin
+    }
+  }
+  close $text
+  return $refs
+}
+
+proc clock_arrival {pin corner} {
+  sta::redirect_string_begin
+  report_arrival -scene $corner -digits 4 [get_pins $pin]
+  set text [sta::redirect_string_end]
+  if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    return {}
+  }
+  return [list $early $late]
+}
+
+# The written SDC names one reference register for all three corners, where
+# sign-off takes one a corner (the register nearest the mean arrival), so
+# port paths move by the difference of the two registers' arrivals. The
+# largest difference, early or late, bounds the slack step's comparison.
+set written_refs [reference_pins $sdc_file]
+if {[dict size $written_refs] == 0} {
+  fail "no port delay with a reference register in $sdc_file"
+}
+set offsets {}
+foreach corner $corners {
+  set effective $::env(TIMING_SIGNOFF_DIR)/timing/$mode/$corner/effective.sdc
+  if {![file exists $effective]} {
+    fail "missing $effective"
+    continue
+  }
+  set signed_refs [reference_pins $effective]
+  if {[lsort [dict keys $written_refs]] ne [lsort [dict keys $signed_refs]]} {
+    fail "the port delays with a reference register differ from sign-off's at $corner"
+    continue
+  }
+  set pairs {}
+  dict for {key pin} $written_refs {
+    lappend pairs [list $pin [dict get $signed_refs $key]]
+  }
+  set offset 0.0
+  set read 1
+  foreach pair [lsort -unique $pairs] {
+    set written_arrival [clock_arrival [lindex $pair 0] $corner]
+    set signed_arrival [clock_arrival [lindex $pair 1] $corner]
+    if {[llength $written_arrival] != 2 || [llength $signed_arrival] != 2} {
+      fail "no rising clock arrival at $pair at $corner"
+      set read 0
+      continue
+    }
+    foreach written $written_arrival signed $signed_arrival {
+      set offset [expr {max($offset, abs($written - $signed))}]
+    }
+    puts [format "reference %s %s: %s against sign-off's %s, arrivals %s and %s ps" $mode $corner \
+      [lindex $pair 0] [lindex $pair 1] [join $written_arrival :] [join $signed_arrival :]]
+  }
+  if {$read} {
+    dict set offsets $corner $offset
+  }
+}
+
 # Slack at every corner
 set out [open $out_dir/slack_$mode.tsv w]
-puts $out "mode\tcorner\tsetup_ps\thold_ps"
+puts $out "mode\tcorner\tsetup_ps\thold_ps\treference_offset_ps"
 foreach corner $corners {
   set scene [sta::find_scene $corner]
   set setup [expr {[sta::worst_slack_scene $scene max] * 1e12}]
   set hold [expr {[sta::worst_slack_scene $scene min] * 1e12}]
-  puts $out [format "%s\t%s\t%.2f\t%.2f" $mode $corner $setup $hold]
-  puts [format "slack %s %s: setup %.2f ps, hold %.2f ps" $mode $corner $setup $hold]
+  set offset [expr {[dict exists $offsets $corner] ? [format %.2f [dict get $offsets $corner]] : "unread"}]
+  puts $out [format "%s\t%s\t%.2f\t%.2f\t%s" $mode $corner $setup $hold $offset]
+  puts [format "slack %s %s: setup %.2f ps, hold %.2f ps, reference offset %s ps" $mode $corner $setup $hold $offset]
 }
 close $out
 
