@@ -125,7 +125,12 @@ set tap [at_mean_arrival tck]
 # The flow's own reading, with no mode named, takes the -max delays of the
 # clk inputs 20 ps later, those 16.1 ps and 3.9 ps more; sign-off and the
 # flat check read each mode as written.
-set flat_port_margin [expr {$mode_named ? 0 : 20}]
+# The margin starts once the tree is built. Read by the placer too (run
+# t29), it packed the spines near the ingress and report pins, and the
+# top's global route needed 148 extra iterations, dropped the rule of three
+# clock trunks and stopped on one tile with 200 wires against 21 tracks.
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+set flat_port_margin [expr {!$mode_named && $tree_built ? 20 : 0}]
 
 # TAP ports, 40% of tck in every mode
 set tap_inputs [get_ports {tap_tms tap_tdi tap_trst_n}]

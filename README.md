@@ -89,7 +89,10 @@ What changed in the flow since t26 (record
   nets it makes carry no extraction there (`b14db44`).
 - The flow's own reading of the top's constraints takes the clk inputs'
   -max delays 20 ps later than sign-off does, for the flat reading's
-  later reference and capture clock (`c4403c1`, `ca108e5`).
+  later reference and capture clock (`c4403c1`, `ca108e5`), from the tree
+  stage on: read by the placer as well, the margin packed the spines at
+  the ingress and report pins, and t29's global route stopped on one
+  congested tile (GRT-0232).
 - CI takes the shard through the scan stage and judges its chains; the
   floorplan check reads the scanned database, so the `scan_chains` row is
   gone.
