@@ -827,6 +827,17 @@ commit.
    * - t29
      - top
      - ``make signoff`` of ``a3e76cc`` in s30's folder, from the top's floorplan on s30's views, 8 threads
+     - ``7_groute`` failed: GRT-0232 in the incremental route after the slew repair, one tile at (681.2, 263.9) um with 200 wires against 21 tracks, after 148 extra congestion iterations in the first route
+     - -119.3 (global route, before repair)
+     - -16.3
+     - -71.2 SS
+     - 0 before repair
+     - not run
+     - not read
+     - not read
+   * - t30
+     - top
+     - ``make signoff`` of ``d377f76`` in s30's folder (the port margin from the tree stage on), from the top's floorplan on s30's views, 8 threads
      - under way when this table was written
      - not read
      - not read

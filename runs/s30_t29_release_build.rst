@@ -112,6 +112,59 @@ chains (59 s), the scan-input proof and the targets. Sign-off took 1,037 s.
 Top t29
 -------
 
-t29 is the top's flow of ``a3e76cc`` from its floorplan on s30's views, the
-first top run with the fix stage's buffer rule and the flow's port margin
-from its floorplan on. It was under way when this record was written.
+t29 is the top's flow of ``a3e76cc`` from its floorplan on s30's views,
+the first top run with the fix stage's buffer rule and with the flow's
+port margin (20 ps on the clk inputs) from its floorplan on. It stopped in
+its global route stage::
+
+  [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_axil_clk
+  [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_clock_region_column3_net17054
+  [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_clock_region_west_3_net17058
+  [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+  violation type: Vertical congestion
+          srcs: net:clknet_0_clock_region_column3_net17054
+          comment: capacity:21 usage:200 overflow:179
+          bbox = (681.1500, 263.9100) - (681.7200, 264.4800) on Layer -
+
+The first route ended without overflow, but only after 148 extra
+congestion iterations and with the spacing rule of three clock trunks
+dropped. The slew repair then inserted 208 buffers in 118 nets, the
+legalizer moved one cell by 173.4 um, and the incremental route stopped on
+one tile in the east end of the spine, beside the report logic.
+
+.. list-table:: The top's first global route by where the margin starts
+   :header-rows: 1
+
+   * - run
+     - margin in placement
+     - extra iterations
+     - trunk rules dropped
+     - stage
+   * - t26, t27
+     - none
+     - 5
+     - 0
+     - 11 minutes, passed
+   * - t28
+     - 15 ps
+     - 89
+     - 2
+     - 32 minutes, passed
+   * - t29
+     - 20 ps
+     - 148
+     - 3
+     - failed after 96 minutes
+
+The margin tightens the ingress, learn and ``rpt_ready`` inputs, so the
+timing-driven placer pulls their logic towards the pins. Between t26's and
+t29's scan databases the cell area in the west 40 um of the die rose from
+2,483 to 2,559 um2, and in the west 80 um of the spine (rows 240 to 280 um)
+from 1,190 to 1,314 um2 (probe of cell area by 40 um bin). The report logic
+near ``rpt_ready`` on the east edge is as dense in both (about 360 cells
+within 6 um of the failing tile).
+
+The margin exists for the flat reading's later reference at sign-off, and
+the stages that repair timing on the built tree can meet it, so it now
+starts with the tree stage (``d377f76``). t30 is the same build with that
+change. It was under way when this record was written.
