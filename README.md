@@ -24,8 +24,11 @@ clean clone with an empty `build/`: every stage from synthesis on, eight
 threads, then `signoff run --record` (28 checks passed, every mode). Its
 stages repeat s28's up to the VT stage, and its fix stage uses the
 buffer rule of `b14db44`. The top is **not signed off**. Its build by the
-same `make signoff`, run t29 from its floorplan on s30's views, was
-under way at this commit. The last finished top run, t27 (the
+same `make signoff`, run t29 from its floorplan on s30's views, stopped
+in its global route (GRT-0232 on one tile after the slew repair), since
+the flow's port margin, then read from the floorplan on, packed the spines
+near the pins; the margin now starts at the tree stage, and t30, the same
+build with that change, was under way at this commit. The last finished top run, t27 (the
 flow of `6f36645` from its tree stage on, on s28's views), is **SIGNOFF
 FAIL** in `signoff run --record` on electrical alone: 28 checks passed,
 clocks among them (clock slew 58.9 ps at TT against 60), slack in every
@@ -37,8 +40,8 @@ since the flat reading's mean clock arrival, the reference of the port
 delays, counts the shards' later flops; the flat clock check passes
 (insertion 559.7 ps against 595, skew 79.9 ps against 100). Both misses
 have a mend in the flow since t27 (`b14db44` for the fix stage's buffers,
-`c4403c1` and `ca108e5` for the port budgets), which t29 is the first top
-run to carry. The flat miss stands in `signoff/pending`; the slew row is
+`c4403c1` and `ca108e5` for the port budgets), which t30 is the first top
+run to carry to its route. The flat miss stands in `signoff/pending`; the slew row is
 taken out, so that sign-off judges the mend and fails the top if the two
 pins still miss.
 `make signoff` had not run end to end before s30. Its first start showed
@@ -139,7 +142,7 @@ line.
   sign-off judges the mend), which the fix stage's buffers
   caused, and flat timing misses by 8.2 ps on `rpt_ready` (row
   `flat_timing`). The mends (`b14db44`; `c4403c1` and `ca108e5`) came
-  after t27, and t29 is the first top run to carry them; scratch run t28
+  after t27, and t30 is the first top run to carry them to its route; scratch run t28
   was stopped in its fix stage to leave the router's memory to s30. t26's TAP leaf is mended in t27, whose clock slew passes
   with 1.1 ps to spare (worst 58.9 ps at TT against 60).
 - Release 1.0 is not made: it needs both levels signed off by one
