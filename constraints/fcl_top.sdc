@@ -125,10 +125,10 @@ set tap [at_mean_arrival tck]
 # The flow's own reading, with no mode named, takes the -max delays of the
 # clk inputs 20 ps later, those 16.1 ps and 3.9 ps more; sign-off and the
 # flat check read each mode as written.
-# The margin starts once the tree is built. Read by the placer too (run
-# t29), it packed the spines near the ingress and report pins, and the
-# top's global route needed 148 extra iterations, dropped the rule of three
-# clock trunks and stopped on one tile with 200 wires against 21 tracks.
+# The margin starts once the tree is built. With it read by the placer too,
+# the top's first global route took 89 extra congestion iterations in run
+# t28 and 148 in t29, against 5 in t26 without it, and t29's stopped on one
+# tile after the slew repair.
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 set flat_port_margin [expr {!$mode_named && $tree_built ? 20 : 0}]
 

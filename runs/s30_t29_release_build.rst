@@ -156,15 +156,20 @@ one tile in the east end of the spine, beside the report logic.
      - 3
      - failed after 96 minutes
 
-The margin tightens the ingress, learn and ``rpt_ready`` inputs, so the
-timing-driven placer pulls their logic towards the pins. Between t26's and
-t29's scan databases the cell area in the west 40 um of the die rose from
-2,483 to 2,559 um2, and in the west 80 um of the spine (rows 240 to 280 um)
-from 1,190 to 1,314 um2 (probe of cell area by 40 um bin). The report logic
-near ``rpt_ready`` on the east edge is as dense in both (about 360 cells
-within 6 um of the failing tile).
+The margin tightens the ingress, learn and ``rpt_ready`` inputs for the
+timing-driven placer. t28 differs from t26 at placement by the margin alone
+(the same synthesis and views), so the margin is the likely cause of its
+extra iterations, but we have not found where in the placement it acts. A
+probe of cell area by 40 um bin shows more area in the west 80 um of the
+spine in t29 than in t26 (1,314 against 1,190 um2 in rows 240 to 280 um),
+but t30, placed without the margin, has as much (1,305 um2), so that
+packing does not explain it. The report logic near ``rpt_ready`` on the
+east edge is as dense in t26 as in t29 (about 360 cells within 6 um of the
+failing tile).
 
 The margin exists for the flat reading's later reference at sign-off, and
 the stages that repair timing on the built tree can meet it, so it now
 starts with the tree stage (``d377f76``). t30 is the same build with that
-change. It was under way when this record was written.
+change. It was under way when this record was written; its first start
+was stopped at its tree stage to correct the constraint file's comment on
+the margin, which had named the spine packing as the cause.

@@ -25,9 +25,9 @@ threads, then `signoff run --record` (28 checks passed, every mode). Its
 stages repeat s28's up to the VT stage, and its fix stage uses the
 buffer rule of `b14db44`. The top is **not signed off**. Its build by the
 same `make signoff`, run t29 from its floorplan on s30's views, stopped
-in its global route (GRT-0232 on one tile after the slew repair), since
-the flow's port margin, then read from the floorplan on, packed the spines
-near the pins; the margin now starts at the tree stage, and t30, the same
+in its global route (GRT-0232 on one tile after the slew repair) after
+148 extra congestion iterations, with the flow's port margin read from the
+floorplan on; the margin now starts at the tree stage, and t30, the same
 build with that change, was under way at this commit. The last finished top run, t27 (the
 flow of `6f36645` from its tree stage on, on s28's views), is **SIGNOFF
 FAIL** in `signoff run --record` on electrical alone: 28 checks passed,
@@ -93,9 +93,9 @@ What changed in the flow since t26 (record
 - The flow's own reading of the top's constraints takes the clk inputs'
   -max delays 20 ps later than sign-off does, for the flat reading's
   later reference and capture clock (`c4403c1`, `ca108e5`), from the tree
-  stage on: read by the placer as well, the margin packed the spines at
-  the ingress and report pins, and t29's global route stopped on one
-  congested tile (GRT-0232).
+  stage on: read by the placer as well, the margin went with 89 and 148
+  extra congestion iterations in the top's global route (t28, t29, against
+  5 without it), and t29's stopped on one congested tile (GRT-0232).
 - CI takes the shard through the scan stage and judges its chains; the
   floorplan check reads the scanned database, so the `scan_chains` row is
   gone.
