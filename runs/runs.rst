@@ -837,7 +837,7 @@ commit.
      - not read
    * - t30
      - top
-     - ``make signoff`` of ``d377f76`` in s30's folder (the port margin from the tree stage on), from the top's floorplan on s30's views, 8 threads
+     - ``make signoff`` of ``9fcfb5e`` in s30's folder (the port margin from the tree stage on, ``d377f76``), from the top's floorplan on s30's views, 8 threads
      - under way when this table was written
      - not read
      - not read
