@@ -838,11 +838,11 @@ commit.
    * - t30
      - top
      - ``make signoff`` of ``9fcfb5e`` in s30's folder (the port margin from the tree stage on, ``d377f76``), from the top's floorplan on s30's views, 8 threads
-     - under way when this table was written
-     - not read
-     - not read
-     - not read
-     - not read
+     - ``8_route`` under way when this table was written (global route: 5 extra iterations)
+     - -4.3 (global route, flow's reading with the margin)
+     - -0.005
+     - +10.0 FF
+     - 0
      - not read
      - not read
      - not read

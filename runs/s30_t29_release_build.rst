@@ -170,6 +170,42 @@ failing tile).
 The margin exists for the flat reading's later reference at sign-off, and
 the stages that repair timing on the built tree can meet it, so it now
 starts with the tree stage (``d377f76``). t30 is the same build with that
-change. It was under way when this record was written; its first start
-was stopped at its tree stage to correct the constraint file's comment on
-the margin, which had named the spine packing as the cause.
+change. Its first start was stopped at its tree stage to correct the
+constraint file's comment on the margin, which had named the spine packing
+as the cause.
+
+Top t30
+-------
+
+t30's first global route took 5 extra congestion iterations and dropped no
+trunk rule, as t26's did, and the stage took 9 minutes. Its repairs met
+hold and nearly met setup in the flow's reading, which carries the 20 ps
+margin from the tree stage on:
+
+.. list-table:: Global route stage, flow's reading
+   :header-rows: 1
+
+   * - figure
+     - t29
+     - t30
+   * - extra congestion iterations
+     - 148
+     - 5
+   * - setup at slow before repair
+     - -119.3 ps (TNS -16.3 ns)
+     - -106.6 ps (TNS -18.1 ns)
+   * - hold at slow before repair
+     - -71.2 ps
+     - -84.4 ps
+   * - after repair, setup at slow
+     - not reached
+     - -4.3 ps (TNS -5.2 ps)
+   * - after repair, hold at fast
+     - not reached
+     - +10.0 ps
+   * - overflow
+     - GRT-0232
+     - 0
+
+t30 went on to its detailed route, and was under way when this record was
+written.

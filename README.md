@@ -28,7 +28,9 @@ same `make signoff`, run t29 from its floorplan on s30's views, stopped
 in its global route (GRT-0232 on one tile after the slew repair) after
 148 extra congestion iterations, with the flow's port margin read from the
 floorplan on; the margin now starts at the tree stage, and t30, the same
-build with that change, was under way at this commit. The last finished top run, t27 (the
+build with that change, routed globally with 5 extra iterations (setup
+-4.3 ps and hold +10.0 ps in the flow's reading with the margin) and was
+in its detailed route at this commit. The last finished top run, t27 (the
 flow of `6f36645` from its tree stage on, on s28's views), is **SIGNOFF
 FAIL** in `signoff run --record` on electrical alone: 28 checks passed,
 clocks among them (clock slew 58.9 ps at TT against 60), slack in every
