@@ -132,10 +132,9 @@ The shard's figures come from run s30 and the top's from run t27 where the
 row names it, else from t24 (sources named above; the records are in
 `runs/`); the bench
 figures from the bench runs of `30370a4` and from CI. CI's run on a clean
-clone of `714d783` passed (10 passed, 0 failed, 738 s, empty HOME); the
-commits after it change only a comment in `flow/fix_mode.tcl`, the
-wording of the t27 record, the `top_cells` row's list of runs and this
-line.
+clone of `0d19e0e` passed (10 passed, 0 failed, 779 s, empty HOME, beside
+t30's detailed route); the commits after it change only the t30 record,
+the table of runs and this README.
 
 ### Open items
 
