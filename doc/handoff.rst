@@ -169,17 +169,17 @@ Every step writes its log to ``logs/`` under the step's name.
 
 Two steps measure rather than read: ``insertion_CORNER`` (OpenSTA, flat at
 the top) and ``slack``, which compares ``slack.tsv`` with the sign-off
-report. The written SDC names one reference register for the port delays
-at all three corners, where sign-off takes the register nearest the mean
-arrival at each corner, so port paths move by the difference between the
-two registers' arrivals. The check step measures that difference at each
-corner, early and late, and the slack step fails where a slack differs
-from sign-off's by more than it (and 0.05 ps for the rounding). In s30 the
-shard's reference register arrives 2.09 ps before sign-off's at SS, and
-the scan modes' setup, set by a port path, differs by exactly that. A negative slack does not stop
-the hand-off, since the verdict is sign-off's. The written SDCs reproduce
-t21's hold miss in the scan modes at FF (-9.02 ps against sign-off's
--8.08 ps).
+report. The written SDC names one reference register for the port delays at
+all three corners, where sign-off takes the register nearest the mean
+arrival at each corner, so port paths move by the difference between the two
+registers' arrivals. The check step measures that difference at each corner,
+early and late, and the slack step fails where a slack differs from sign-
+off's by more than it (and 0.05 ps for the rounding). In s30 the shard's
+reference register arrives 2.09 ps before sign-off's at SS, and the scan
+modes' setup, set by a port path, differs by exactly that. A negative slack
+does not stop the hand-off, since the verdict is sign-off's. The written
+SDCs reproduce t21's hold miss in the scan modes at FF (-9.02 ps against
+sign-off's -8.08 ps).
 
 Liberty
 -------

@@ -3,7 +3,11 @@
 LEVEL ?= fcl_shard
 BUILD ?= build/$(LEVEL)
 THREADS ?= 4
-SDC_FILES ?= $(sort $(wildcard constraints/$(LEVEL)*.sdc))
+# A level's constraints follow LEVEL unless make's command line names them,
+# since a value in the environment was exported by the make of another level
+ifneq ($(origin SDC_FILES),command line)
+SDC_FILES := $(sort $(wildcard constraints/$(LEVEL)*.sdc))
+endif
 SHARD_BUILD ?= $(dir $(BUILD))fcl_shard
 SHARD_SDC_FILES := $(sort $(wildcard constraints/fcl_shard*.sdc))
 SHARD_ABSTRACT_SOURCE ?= $(SHARD_BUILD)/9_final.odb

@@ -7,9 +7,6 @@ SIGNOFF_JOBS=${SIGNOFF_JOBS:-6}
 # Flags for each signoff run, such as --record
 SIGNOFF_ARGS=${SIGNOFF_ARGS:-}
 
-# A calling make exports its own level's constraints and stages, and the
-# top's make would take the shard's SDC from them (FLW-0102 at the floorplan)
-unset LEVEL BUILD SDC_FILES ROUTED_STAGE FLAT_REPORT_DIR
 mkdir -p build/signoff_logs
 passed=0
 failed=0
