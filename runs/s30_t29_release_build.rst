@@ -26,8 +26,10 @@ Defects in make signoff
        names objects that do not exist", at the top's floorplan
      - make exports ``SDC_FILES`` of its own level, the shard, and the top's
        ``SDC_FILES ?=`` took it from the environment
-     - the script clears the level settings that a calling make exports
-       (``a3e76cc``)
+     - the script cleared the level settings that a calling make exports
+       (``a3e76cc``); the level's make now takes ``SDC_FILES`` from its
+       command line only, and derives it from ``LEVEL`` otherwise
+       (``flow/pnr.mk``, after t30 had started)
    * - both sign-off runs stopped at once with "SIGNOFF ERROR: CI and
        releases compare figures with the record; write it in a run of your own"
      - ``--record`` and ``--release`` were given together
