@@ -44,9 +44,9 @@ delays, counts the shards' later flops; the flat clock check passes
 (insertion 559.7 ps against 595, skew 79.9 ps against 100). Both misses
 have a mend in the flow since t27 (`b14db44` for the fix stage's buffers,
 `c4403c1` and `ca108e5` for the port budgets), and t30 is the first top
-run that the committed flow builds with both. The flat miss stands in
-`signoff/pending`; the slew row is taken out, so that sign-off judges the
-mend and fails the top if the two pins still miss.
+run that the committed flow builds with both. Both misses stand in
+`signoff/pending`; t30's build runs from a clone at `9fcfb5e` whose list
+leaves the slew row out, so that its sign-off judges the mend.
 `make signoff` had not run end to end before s30. Its first start showed
 four defects in the script, each mended before the top's build
 (`runs/s30_t29_release_build.rst`): make's thread default of 4 reached
@@ -140,15 +140,14 @@ the table of runs and this README.
 ### Open items
 
 - The top is not signed off: t27 is SIGNOFF FAIL on two slew pins at SS
-  (no longer listed in `signoff/pending`, so that the release run's
-  sign-off judges the mend), which the fix stage's buffers caused, and
-  flat timing misses by 8.2 ps on `rpt_ready` (row `flat_timing`). The
-  mends (`b14db44`; `c4403c1` and `ca108e5`) came after t27, and t30 is
-  the first top run that the committed flow builds with them; scratch
-  run t28 carried them to its fix stage and was stopped to leave the
-  router's memory to s30. t26's
-  TAP leaf is mended in t27, whose clock slew passes with 1.1 ps to
-  spare (worst 58.9 ps at TT against 60).
+  (row `fcl_top:electrical:slew/*/SS`), which the fix stage's buffers
+  caused, and flat timing misses by 8.2 ps on `rpt_ready` (row
+  `flat_timing`). The mends (`b14db44`; `c4403c1` and `ca108e5`) came
+  after t27, and t30 is the first top run that the committed flow builds
+  with them; scratch run t28 carried them to its fix stage and was
+  stopped to leave the router's memory to s30. t26's TAP leaf is mended
+  in t27, whose clock slew passes with 1.1 ps to spare (worst 58.9 ps at
+  TT against 60).
 - Release 1.0 is not made: it needs both levels signed off by one
   `make signoff` from a clean checkout, with `--record`, and then
   `make release` (`signoff run --release` on both levels, which compares
