@@ -133,9 +133,8 @@ The shard's figures come from run s30 and the top's from run t27 where the
 row names it, else from t24 (sources named above; the records are in
 `runs/`); the bench
 figures from the bench runs of `30370a4` and from CI. CI's run on a clean
-clone of `0d19e0e` passed (10 passed, 0 failed, 779 s, empty HOME, beside
-t30's detailed route); the commits after it change only the t30 record,
-the table of runs and this README.
+clone of `f4332d2` passed (10 passed, 0 failed, 837 s, empty HOME, beside
+t30's detailed route); the commit after it changes only this line.
 
 ### Open items
 
