@@ -320,13 +320,11 @@ proc leaf_groups {iterms reach} {
   return [list $worst $groups]
 }
 
-proc limit_leaf_reach {reach report} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set out [open $report w]
-  puts $out [format "%-44s %5s %9s %6s %9s" "leaf net" sinks "far (um)" groups "far (um)"]
+# Leaves of registers: {net driver sinks} for every clock net that ends the
+# tree (clock_leaf, flow/clock.tcl), has no port and is driven by a buffer
+proc register_leaves {} {
   set leaves {}
-  foreach net [$block getNets] {
+  foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
       continue
     }
@@ -344,42 +342,112 @@ proc limit_leaf_reach {reach report} {
       lappend leaves [list $net $driver $sinks]
     }
   }
+  return $leaves
+}
+
+# The leaf buffer moves to the first group's centre; every other group gets
+# a buffer of the same cell at its centre, fed from the leaf buffer's input
+# net, so that no level is added.
+proc split_leaf {net driver groups} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set buffer [$driver getInst]
+  set master [[$buffer getMaster] getName]
+  set input_net [[$buffer findITerm A] getNet]
+  set width [[$buffer getMaster] getWidth]
+  set height [[$buffer getMaster] getHeight]
+  foreach group [lrange $groups 1 end] {
+    lassign $group cx cy members
+    insert_buffer -buffer_cell $master -net [$net getName] -load_pins [sta_pins $members] \
+      -location [list [format %.3f $cx] [format %.3f $cy]] -buffer_name clock_leaf -net_name clock_leaf_net
+    set new_net [[lindex $members 0] getNet]
+    $new_net setSigType CLOCK
+    set input [[[$new_net getFirstOutput] getInst] findITerm A]
+    $input disconnect
+    $input connect $input_net
+  }
+  lassign [lindex $groups 0] cx cy
+  $buffer setLocation [expr {round($cx * $dbu - $width / 2.0)}] [expr {round($cy * $dbu - $height / 2.0)}]
+  $buffer setPlacementStatus PLACED
+}
+
+# Manhattan distance in um from a leaf's driver to its farthest sink
+proc leaf_far {driver sinks} {
+  lassign [$driver getAvgXY] - dx dy
+  set far 0.0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] - x y
+    set far [expr {max($far, [um [expr {abs($x - $dx) + abs($y - $dy)}]])}]
+  }
+  return $far
+}
+
+proc limit_leaf_reach {reach report} {
+  set out [open $report w]
+  puts $out [format "%-44s %5s %9s %6s %9s" "leaf net" sinks "far (um)" groups "far (um)"]
+  set leaves [register_leaves]
   set split 0
   foreach entry $leaves {
     lassign $entry net driver sinks
-    lassign [$driver getAvgXY] - dx dy
-    set far 0.0
-    foreach iterm $sinks {
-      lassign [$iterm getAvgXY] - x y
-      set far [expr {max($far, [um [expr {abs($x - $dx) + abs($y - $dy)}]])}]
-    }
+    set far [leaf_far $driver $sinks]
     if {$far <= $reach} {
       continue
     }
     lassign [leaf_groups $sinks $reach] worst groups
-    set buffer [$driver getInst]
-    set master [[$buffer getMaster] getName]
-    set input_net [[$buffer findITerm A] getNet]
-    set width [[$buffer getMaster] getWidth]
-    set height [[$buffer getMaster] getHeight]
-    foreach group [lrange $groups 1 end] {
-      lassign $group cx cy members
-      insert_buffer -buffer_cell $master -net [$net getName] -load_pins [sta_pins $members] \
-        -location [list [format %.3f $cx] [format %.3f $cy]] -buffer_name clock_leaf -net_name clock_leaf_net
-      set new_net [[lindex $members 0] getNet]
-      $new_net setSigType CLOCK
-      set input [[[$new_net getFirstOutput] getInst] findITerm A]
-      $input disconnect
-      $input connect $input_net
-    }
-    lassign [lindex $groups 0] cx cy
-    $buffer setLocation [expr {round($cx * $dbu - $width / 2.0)}] [expr {round($cy * $dbu - $height / 2.0)}]
-    $buffer setPlacementStatus PLACED
+    split_leaf $net $driver $groups
     puts $out [format "%-44s %5d %9.1f %6d %9.1f" [$net getName] [llength $sinks] $far [llength $groups] $worst]
     incr split
   }
   estimate_parasitics -placement
   puts $out "[llength $leaves] leaves, $split beyond $reach um split or moved to their flops' centre"
+  close $out
+}
+
+# Leaf slew
+# The leaf reach above counts distance only. In run t30 the leaf
+# clknet_leaf_7_clock_region_column0_net17099, 40 flops within 30.2 um of
+# its buffer after the reach rule, routed on 61 um of M2 and 28 um of M3 and
+# ended at 99.6 ps at TT at sign-off against the 60 ps limit (34 pins over,
+# the only leaf over), though the ECO had resized its BUFx8 to BUFx12f: the
+# far flops' slew is set by the wire, and a larger driver does not mend it.
+# An estimate at placement of t30's tree database already showed it, with
+# the leaves' wire at the RC of M2 and M3 (81.5 ps at SS; 72.1 ps at TT
+# with the kit's clock wire RC), and global route's estimate more (121.9
+# ps at TT). This stage times clock nets with the clock layers' RC, but a
+# leaf runs on the lower layers (see above), so for this rule the leaves
+# are timed with the RC of leaf_layers. Every leaf whose
+# worst sink reaches the limit at the slow corner has its flops split
+# along the longer side of their box into the fewest groups that bring each
+# flop within half its present distance from the group's centre, as the
+# reach rule does.
+proc limit_leaf_slew {limit leaf_layers tree_layers report} {
+  set_wire_rc -clock -layers $leaf_layers
+  estimate_parasitics -placement
+  set out [open $report a]
+  puts $out ""
+  puts $out [format "%-44s %5s %9s %9s %6s %9s" "leaf net" sinks "slew (ps)" "far (um)" groups "far (um)"]
+  set leaves [register_leaves]
+  set slow {}
+  foreach entry $leaves {
+    lassign $entry net driver sinks
+    set worst 0.0
+    foreach pin [sta_pins $sinks] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst >= $limit} {
+      lappend slow [list {*}$entry $worst]
+    }
+  }
+  foreach entry $slow {
+    lassign $entry net driver sinks slew
+    lassign [leaf_groups $sinks 1e9] present
+    lassign [leaf_groups $sinks [expr {$present / 2.0}]] worst groups
+    set far [leaf_far $driver $sinks]
+    split_leaf $net $driver $groups
+    puts $out [format "%-44s %5d %9.1f %9.1f %6d %9.1f" [$net getName] [llength $sinks] $slew $far [llength $groups] $worst]
+  }
+  set_wire_rc -clock -layers $tree_layers
+  estimate_parasitics -placement
+  puts $out "[llength $leaves] leaves, [llength $slow] at $limit ps or more at the slow corner with the RC of $leaf_layers, split"
   close $out
 }
 
@@ -468,6 +536,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 if {[info exists clock_leaf_reach]} {
   limit_leaf_reach $clock_leaf_reach $build/reports/6_clock_leaves.rpt
+  if {[info exists clock_leaf_slew]} {
+    limit_leaf_slew $clock_leaf_slew $clock_leaf_rc_layers $clock_rc_layers $build/reports/6_clock_leaves.rpt
+  }
   detailed_placement {*}$placement_options
   estimate_parasitics -placement
 }

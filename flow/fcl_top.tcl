@@ -175,6 +175,13 @@ set region_clock_offset -25.0
 # or moved 18 of 270 leaves, and the worst clock pin slew at the tree's
 # estimate came to 77.9 ps at SS against 188.8 ps in t24.
 set clock_leaf_reach 35.0
+# A leaf whose worst flop reaches this slew in ps at SS, its wire timed at
+# the RC of these layers, is split (flow/cts.tcl, leaf slew). Measured on
+# t30's finished tree stage database: the four leaves at 60 ps or more
+# (60.4 to 81.5 ps) ended at 50.2 to 99.6 ps at TT at t30's sign-off, every
+# other leaf at 57.8 ps or less.
+set clock_leaf_slew 60.0
+set clock_leaf_rc_layers {M2 M3}
 set cts_other_nets {axil_clk tap_tck}
 set clock_port_feeds {tap_tck}
 
