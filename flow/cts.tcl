@@ -287,7 +287,7 @@ proc balance_subtrees {root_net clock tolerance report} {
 # centre, and every other group gets a buffer of the same cell at its
 # centre fed from the leaf buffer's own input net, so that no level is
 # added. The balancing that follows evens the arrivals out.
-proc leaf_groups {iterms reach} {
+proc leaf_groups {iterms reach {fewest 1}} {
   set points {}
   foreach iterm $iterms {
     lassign [$iterm getAvgXY] - x y
@@ -299,7 +299,7 @@ proc leaf_groups {iterms reach} {
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
   set points [lsort -real -index $axis $points]
   set count [llength $points]
-  for {set k 1} {$k <= $count} {incr k} {
+  for {set k $fewest} {$k <= $count} {incr k} {
     set groups {}
     set worst 0.0
     for {set g 0} {$g < $k} {incr g} {
@@ -416,9 +416,11 @@ proc limit_leaf_reach {reach report} {
 # leaf runs on the lower layers (see above), so for this rule the leaves
 # are timed with the RC of leaf_layers. Every leaf whose
 # worst sink reaches the limit at the slow corner has its flops split
-# along the longer side of their box into the fewest groups that bring each
-# flop within half its present distance from the group's centre, as the
-# reach rule does.
+# along the longer side of their box into two groups of equal count, as
+# the reach rule splits them, which halves each buffer's load. (Groups that
+# bring every flop within half its present distance came to 3 to 7 groups
+# for a leaf of 40 flops on t30's scan database, since a split along one
+# side leaves the other side's spread.)
 proc limit_leaf_slew {limit leaf_layers tree_layers report} {
   set_wire_rc -clock -layers $leaf_layers
   estimate_parasitics -placement
@@ -439,8 +441,7 @@ proc limit_leaf_slew {limit leaf_layers tree_layers report} {
   }
   foreach entry $slow {
     lassign $entry net driver sinks slew
-    lassign [leaf_groups $sinks 1e9] present
-    lassign [leaf_groups $sinks [expr {$present / 2.0}]] worst groups
+    lassign [leaf_groups $sinks 1e9 2] worst groups
     set far [leaf_far $driver $sinks]
     split_leaf $net $driver $groups
     puts $out [format "%-44s %5d %9.1f %9.1f %6d %9.1f" [$net getName] [llength $sinks] $slew $far [llength $groups] $worst]
