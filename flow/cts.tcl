@@ -426,7 +426,7 @@ proc limit_leaf_slew {limit leaf_layers tree_layers report} {
   estimate_parasitics -placement
   set out [open $report a]
   puts $out ""
-  puts $out [format "%-44s %5s %9s %9s %6s %9s" "leaf net" sinks "slew (ps)" "far (um)" groups "far (um)"]
+  puts $out [format "%-44s %5s %9s %9s %6s %9s %9s" "leaf net" sinks "slew (ps)" "far (um)" groups "far (um)" "slew (ps)"]
   set leaves [register_leaves]
   set slow {}
   foreach entry $leaves {
@@ -439,12 +439,25 @@ proc limit_leaf_slew {limit leaf_layers tree_layers report} {
       lappend slow [list {*}$entry $worst]
     }
   }
+  set rows {}
   foreach entry $slow {
     lassign $entry net driver sinks slew
     lassign [leaf_groups $sinks 1e9 2] worst groups
     set far [leaf_far $driver $sinks]
+    set name [$net getName]
     split_leaf $net $driver $groups
-    puts $out [format "%-44s %5d %9.1f %9.1f %6d %9.1f" [$net getName] [llength $sinks] $slew $far [llength $groups] $worst]
+    lappend rows [list $name $sinks $slew $far [llength $groups] $worst]
+  }
+  # The last column is the worst flop of the leaf's groups after the split,
+  # in the same estimate.
+  estimate_parasitics -placement
+  foreach row $rows {
+    lassign $row name sinks slew far count worst
+    set after 0.0
+    foreach pin [sta_pins $sinks] {
+      set after [expr {max($after, [get_property $pin slew_max])}]
+    }
+    puts $out [format "%-44s %5d %9.1f %9.1f %6d %9.1f %9.1f" $name [llength $sinks] $slew $far $count $worst $after]
   }
   set_wire_rc -clock -layers $tree_layers
   estimate_parasitics -placement
