@@ -24,8 +24,11 @@ session() {
 
 case "${1:-timing}" in
   timing)
-    session scripts/flat_sta.tcl SS func "FLAT TIMING"
-    session scripts/flat_sta.tcl FF func "FLAT TIMING"
+    # Setup at SS and hold at FF in each of the four modes
+    for mode in func scan_shift scan_capture mbist; do
+      session scripts/flat_sta.tcl SS $mode "FLAT TIMING"
+      session scripts/flat_sta.tcl FF $mode "FLAT TIMING"
+    done
     ;;
   clock)
     session scripts/clock_tree_check.tcl SS func "CLOCK TREE CHECK"

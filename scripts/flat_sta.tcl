@@ -169,7 +169,13 @@ if {[info exists ::flat_load_only]} {
 
 # Slack and paths
 set side [expr {$check eq "setup" ? "max" : "min"}]
-set report $report_dir/flat_${check}_$corner.rpt
+# The functional mode's report keeps its name, which the integration
+# figures read; the other modes' carry the mode.
+if {$mode eq "func"} {
+  set report $report_dir/flat_${check}_$corner.rpt
+} else {
+  set report $report_dir/flat_${check}_${corner}_$mode.rpt
+}
 set worst [expr {[sta::worst_slack_cmd $side] * 1e12}]
 set total [expr {[sta::total_negative_slack_cmd $side] * 1e12}]
 set out [open $report w]
