@@ -837,12 +837,23 @@ commit.
      - not read
    * - t30
      - top
-     - ``make signoff`` of ``9fcfb5e`` in s30's folder (the port margin from the tree stage on, ``d377f76``), from the top's floorplan on s30's views, 8 threads
-     - ``8_route`` under way when this table was written (global route: 5 extra iterations)
-     - -4.3 (global route, flow's reading with the margin)
-     - -0.005
-     - +10.0 FF
+     - ``make signoff`` of ``9fcfb5e`` in s30's folder (the port margin from the tree stage on, ``d377f76``), from the top's floorplan on s30's views, 8 threads; the ECO stage ran again from its start after the session's end
+     - GDS, views, ``signoff run --record``: **SIGNOFF FAIL** on clocks alone, 34 clock pins of one leaf over 60 ps at TT (worst 99.6 ps); electrical passes (worst 295.6 ps)
+     - +6.1
      - 0
+     - +9.7 FF
+     - 0
+     - 0 (router)
+     - 47,256
+     - 84.7% (with the shards)
+   * - t31
+     - top
+     - ``make signoff`` in a second clean clone, s30's shard folder and t30's synthesis, from the top's floorplan on s30's views; ``1feacac`` up to the scan stage (the same scan database as t30), ``12059f3`` from the tree stage on (the leaf slew rule), 8 threads
+     - under way when this table was written
+     - not read
+     - not read
+     - not read
+     - not read
      - not read
      - not read
      - not read

@@ -29,16 +29,16 @@ fcl_top,bench_report_limited_insert_interval_cycles,16
 fcl_top,bench_shortframe_insert_cycles,469
 fcl_top,bench_workload_end_ns,7250
 fcl_top,bench_workload_start_ns,3502
-fcl_top,cell_area_um2,7473.91
+fcl_top,cell_area_um2,7507.11
 fcl_top,core_area_um2,379346
 fcl_top,die_area_um2,390211
 fcl_top,excepted_endpoints,1844
 fcl_top,exceptions,13
-fcl_top,hold_slack_ns,0.010055
+fcl_top,hold_slack_ns,0.009728
 fcl_top,max_delays_ns,55.748
 fcl_top,period_ns,0.937
-fcl_top,power_mw,723.07
-fcl_top,setup_slack_ns,0.00786
+fcl_top,power_mw,723.059
+fcl_top,setup_slack_ns,0.006062
 fcl_top,synth_cells,38584
 fcl_top,timed_endpoints,86642
-fcl_top,wire_length_um,887235
+fcl_top,wire_length_um,873440
