@@ -98,8 +98,9 @@ Contents
 
 The hand-off does not require a passing sign-off. It copies the report,
 whose verdict is printed at the end of the run, and it is the report's
-verdict that tells whether the views are signed off. In the current build
-the shard's is PASS (s20) and the top's OPEN (t21).
+verdict that tells whether the views are signed off. The figures below
+come from the hand-off of shard run s30, whose verdict is PASS, and top
+run t30, whose verdict is FAIL (clock slew on one leaf).
 
 Which database
 ~~~~~~~~~~~~~~
@@ -126,7 +127,7 @@ Every step writes its log to ``logs/`` under the step's name.
    * - view
      - read by
      - check
-     - found (s20, t21)
+     - found (s30, t30)
    * - LEF
      - OpenROAD, with the kit's technology LEF (``lef``)
      - class BLOCK, every netlist port a pin of the same direction on one
@@ -144,8 +145,9 @@ Every step writes its log to ``logs/`` under the step's name.
        ``timing_MODE_check``)
      - every loaded net annotated, no unconstrained endpoint or unclocked
        register, worst setup and hold at each corner against sign-off's
-     - every net annotated, no unconstrained logic; slack within 0.76 ps
-       of sign-off at the shard and 0.94 ps at the top
+     - every net annotated, no unconstrained logic; slack within 2.09 ps
+       of sign-off at the shard (its reference offset at SS, below) and
+       0.39 ps at the top
    * - Liberty
      - OpenSTA, the level as a macro in a wrapper of its ports, one corner
        a session (``model_CORNER``)

@@ -274,21 +274,18 @@ Open items
 ----------
 
 * The top is not signed off. The hand-off of the current figures holds top
-  run t26, which is SIGNOFF OPEN on the clock slew of one TAP leaf at TT,
-  listed as pending (section Sign-off of the figures). Run t27 mends that
-  leaf but is SIGNOFF FAIL on two pins over the 320 ps slew limit at SS, on
-  buffers that the fix stage put on two scan-input repeater chains. The flow
-  has a mend for those buffers that no finished top run has carried yet.
-* Flat timing of t27 with s28 misses setup at SS on ``rpt_ready`` (section
-  Flat timing of the figures). The flat reading's mean clock arrival, which
-  its port delays count from, takes in the shards' later flops. The flow's
-  own reading now times the ``clk`` inputs 20 ps later to leave room for
-  that, and no finished top run has carried it yet. No flat check of t26 is
-  in the figures, and the record of t26 gives its flat timing with s28 as
-  passing.
-* No shard run has been made with the current flow. A shard built again
-  will change the shard's views, and the top must then be built on them
-  from its floorplan.
+  run t30, which is SIGNOFF FAIL on clock slew at TT on one leaf of 40
+  flops, 34 clock pins over 60 ps (section Sign-off of the figures; its
+  run's list of pending items left that row out, so that the figures show
+  it as not listed, and the project's list now holds it). Every other
+  check of t30 passes. The tree stage now splits such a leaf, and run t31
+  carries that rule; no finished top run has it yet.
+* Flat timing of t30 with s30 passes in every mode (section Flat timing of
+  the figures gives func); the flat clock skew, 94.1 ps against 100,
+  leaves 5.9 ps.
+* The shard views are those of s30, which is signed off. A shard built
+  again will change them, and the top must then be built on them from its
+  floorplan.
 * The table holds 8,192 slots, but inserts start to fail at about 70% fill
   (the specification asks for 8,192 flows).
 * The top's own logic is over its locked ceiling of 36,000 cells.

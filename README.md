@@ -11,48 +11,47 @@ macros, MBIST through an IEEE 1149.1 TAP and full scan.
 
 ![Top level with the routed shard drawn into each of its eight copies](doc/layout_top.png)
 
-The picture is the routed top (735.8 x 530.3 um) of run t27, the last
+The picture is the routed top (735.8 x 530.3 um) of run t30, the last
 finished top, with the routed shard of run s30 (164.2 x 238.7 um) drawn
 into each copy, the south row
 mirrored: macros in orange, standard cells in blue, decaps and fillers left
 out. The channels between shards are kept free of cells. `make picture`
-draws it from the most advanced databases in `build/`.
+draws it from the most advanced databases in `build/` (or those named in
+`PICTURE_TOP` and `PICTURE_SHARD`).
 
 ## Status
 
 The shard is **SIGNOFF PASS** in run s30, built by `make signoff` in a
 clean clone with an empty `build/`: every stage from synthesis on, eight
-threads, then `signoff run --record` (28 checks passed, every mode). Its
-stages repeat s28's up to the VT stage, and its fix stage uses the
-buffer rule of `b14db44`. The top is **not signed off**. Its build by the
-same `make signoff`, run t29 from its floorplan on s30's views, stopped
-in its global route (GRT-0232 on one tile after the slew repair) after
-148 extra congestion iterations, with the flow's port margin read from the
-floorplan on; the margin now starts at the tree stage, and t30, the same
-build with that change, routed globally with 5 extra iterations (setup
--4.3 ps and hold +10.0 ps in the flow's reading with the margin) and was
-in its detailed route at this commit. The last finished top run, t27 (the
-flow of `6f36645` from its tree stage on, on s28's views), is **SIGNOFF
-FAIL** in `signoff run --record` on electrical alone: 28 checks passed,
-clocks among them (clock slew 58.9 ps at TT against 60), slack in every
-mode and corner (setup +7.9 ps at SS, hold +10.1 ps at FF), and 2 pins
-over the 320 ps slew limit at SS (358.8 and 329.0 ps) on buffers that the
-fix stage put on two scan-input repeater chains. Flat timing of the
-hierarchy misses on t27 with s28 (setup -8.2 ps at SS, from `rpt_ready`),
-since the flat reading's mean clock arrival, the reference of the port
-delays, counts the shards' later flops; the flat clock check passes
-(insertion 559.7 ps against 595, skew 79.9 ps against 100). Both misses
-have a mend in the flow since t27 (`b14db44` for the fix stage's buffers,
-`c4403c1` and `ca108e5` for the port budgets), and t30 is the first top
-run that the committed flow builds with both. Both misses stand in
-`signoff/pending`; t30's build runs from a clone at `9fcfb5e` whose list
-leaves the slew row out, so that its sign-off judges the mend.
-`make signoff` had not run end to end before s30. Its first start showed
-four defects in the script, each mended before the top's build
-(`runs/s30_t29_release_build.rst`): make's thread default of 4 reached
-the stages, the shard's SDC reached the top's floorplan (FLW-0102),
-`--record` and `--release` cannot go in one run, and a SIGNOFF PASS
-report was read as a failure.
+threads, then `signoff run --record` (28 checks passed, every mode). The
+same sign-off passed again in t30's `make signoff` of that folder (and in
+t31's folder, whose run had no copy of the locked limits beside it, so
+its lock check was not applicable), and `signoff run --release` of the
+shard, the first half of `make release`, is **SIGNOFF PASS** on it (29
+checks, the record's 23 figures compared).
+
+The top is **not signed off**. Run t30, `make signoff` of `9fcfb5e` in
+the same clone from the top's floorplan on s30's views, is **SIGNOFF
+FAIL** in `signoff run --record` on clock slew alone: 28 checks passed,
+among them slack in every mode and corner (setup +6.1 ps at SS, hold +9.7
+ps at FF) and electrical (worst 295.6 ps against 320, so `b14db44` mends
+t27's two pins), and clocks failed with 34 clock pins over 60 ps at TT,
+all on one leaf of 40 flops whose wire set its edge (worst 99.6 ps at
+`u_dispatch.grant_key_q[167]_reg/CLK`), which the ECO's one-size resize of
+its buffer did not mend. The project's own checks on t30 with s30 pass:
+flat timing (setup +1.0 ps at SS, hold +9.1 ps at FF in func; the scan
+modes' hold +7.5 ps, read after the run), the flat
+clock check (insertion 536.8 ps against 595, skew 94.1 ps against 100),
+the scan shift simulation of all 36 chains, the scan-input proof, the
+targets, the four-state reset simulation and the gate-level MBIST
+simulation (80 macros in 3,202 core cycles). The tree stage now splits a
+leaf whose flops reach 60 ps at SS in an estimate that times the leaves'
+wire at M2 and M3's RC (`1feacac`, `2cdca49`, `12059f3`;
+`runs/t30_t31_leaf_slew.rst`); in run t31, the same build with that rule,
+it split the four leaves at 60 ps or more, and a probe of its global
+route's estimate reads no leaf at 60 ps at TT (worst 58.6 ps; t30: 121.9
+ps on the failing leaf), with setup -1.6 ps and hold +10.0 ps in the
+flow's reading and 5 extra congestion iterations. t31 was in its detailed route at this commit.
 RTL freeze is declared at commit `0bd70d5` (the specification, section
 RTL freeze); the one RTL change since is the Ethernet parser's packed
 later-beat store (`bb8efeb`).
@@ -67,97 +66,107 @@ later-beat store (`bb8efeb`).
   checks pass: the scan shift simulation of its 4 chains, the scan-input
   proof and the targets. s28, the clean rebuild before it, gave the same
   figures but setup (+0.5 ps).
-- Top, run t27: `signoff run --record`: **SIGNOFF FAIL**, 28 checks
-  passed, electrical failed: slack (setup +7.9 ps at SS, hold +10.1 ps at
-  FF, every mode, with s28's derated views), clocks (slew 58.9 ps at TT,
-  skew 69.4 ps, insertion 548.5 ps), IR (1.036% against 1.8%), DRC of the
-  merged GDS and LVS, goals (die 390,211 um2 against 394,000), mutants (28
-  of 30, 18 of 20), power 723.1 mW; electrical: `wire16915/A` 358.8 ps and
-  `wire16952/A` 329.0 ps at SS in every mode. The project's own checks on
-  t27 with s28: flat timing fails setup at SS (-8.2 ps, TNS -72.6 ps; hold
-  at FF +9.8 ps); the flat clock check, the scan shift simulation of all
-  36 chains, the scan-input proof, the targets and the reset simulation
-  pass, and the gate-level MBIST simulation of the final netlists runs all
-  80 macros through March C- in 3,202 core cycles.
-- Top, run t26 (the flow of `33b9653`): SIGNOFF OPEN on one listed item,
-  7 clock pins over 60 ps at TT on the TAP leaf that t27's tree stage
-  mends; flat timing passed on t26 with s28 by 0.5 ps.
+- Top, run t30: `signoff run --record`: **SIGNOFF FAIL**, 28 checks
+  passed, clocks failed: slack (setup +6.1 ps at SS, hold +9.7 ps at FF,
+  every mode, with s30's derated views), electrical (worst 295.6 ps at
+  SS), IR (1.036% VDD, 1.017% VSS against 1.8%), DRC of the merged GDS and
+  LVS, goals (die 390,211 um2 against 394,000), mutants (28 of 30, 18 of
+  20), power 723.1 mW; clocks: slew at TT 99.6 ps on one leaf, 34 of 9,012
+  pins over 60 ps, in every mode (port skew passes). Own checks on t30
+  with s30: all pass (above).
+- Top, run t27 (the flow of `6f36645`, on s28's views): SIGNOFF FAIL on
+  electrical alone, 2 pins over 320 ps at SS (358.8 and 329.0 ps) on
+  buffers that the fix stage put on two scan-input repeater chains, which
+  `b14db44` mends (t30: worst 295.6 ps); its flat timing missed setup at
+  SS by 8.2 ps, which the flow's port margin (`c4403c1`, `ca108e5`) mends
+  (t30 with s30: +1.0 ps).
 
-What changed in the flow since t26 (record
-`runs/t27_tap_leaf_flat_ports.rst`; the changes from t24 to t26 are in
-`runs/s28_t26_clean_rebuild.rst`):
+What changed in the flow since t27 (records
+`runs/s30_t29_release_build.rst` and `runs/t30_t31_leaf_slew.rst`):
 
-- A leaf of the clock tree is a clock net whose sinks are neither tree
-  buffers nor macros (`flow/clock.tcl`), so the leaf reach and the ECO's
-  clock-slew rule take the TAP's leaf with its clock inverter: its far
-  flop moved from 77.1 to 13.5 um, and t27 passes clock slew.
+- The tree stage splits a leaf of registers whose worst flop reaches
+  60 ps at SS with the leaf's wire timed at M2 and M3's RC, into two
+  groups of equal count with a buffer each, no level added (t31 on).
 - The fix stage's slew repair uses no buffer below `BUFx6f`, since the
-  nets it makes carry no extraction there (`b14db44`).
+  nets it makes carry no extraction there (`b14db44`; t30 passes
+  electrical).
 - The flow's own reading of the top's constraints takes the clk inputs'
   -max delays 20 ps later than sign-off does, for the flat reading's
   later reference and capture clock (`c4403c1`, `ca108e5`), from the tree
-  stage on: read by the placer as well, the margin went with 89 and 148
-  extra congestion iterations in the top's global route (t28, t29, against
-  5 without it), and t29's stopped on one congested tile (GRT-0232).
-- CI takes the shard through the scan stage and judges its chains; the
-  floorplan check reads the scanned database, so the `scan_chains` row is
-  gone.
-- `make signoff` runs the shard's sign-off run and own checks beside the
-  top's flow and takes sign-off flags in `SIGNOFF_ARGS`.
+  stage on (`d377f76`): read by the placer as well, the margin went with
+  89 and 148 extra congestion iterations in the top's global route (t28,
+  t29, against 5 without it), and t29's stopped on one congested tile
+  (GRT-0232).
+- `make signoff` runs both levels end to end (four defects of its script
+  were found and mended on its first run, s30), and `make release` runs
+  `signoff run --release` on both levels in folders of their own.
+- Flat timing covers all four modes (setup at SS and hold at FF in each).
+  `make signoff` on t30 read func alone; the eight sessions, rerun
+  afterwards on t30 with s30, pass (the worst, hold +7.5 ps at FF in the
+  scan modes).
 
 | target | specification | measured | from |
 |---|---|---|---|
 | core clock, shard | 0.937 ns at SS with 5% OCV | setup +1.1 ps at SS, hold +9.8 ps at FF, every mode, extracted | `signoff run --record`, s30 |
-| core clock, top | 0.937 ns at SS with 5% OCV | +7.9 ps setup at SS, +10.1 ps hold at FF, every mode, extracted, with s28's derated views | `signoff run --record`, t27 |
-| flat timing | both netlists, each shard copy's SPEF | setup -8.2 ps at SS (TNS -72.6 ps, from `rpt_ready`), hold +9.8 ps at FF, every driver annotated. **Miss** (t26 with s28: +0.5 ps, +9.6 ps) | `make flat-sta`, t27 with s28 |
+| core clock, top | 0.937 ns at SS with 5% OCV | +6.1 ps setup at SS, +9.7 ps hold at FF, every mode, extracted, with s30's derated views | `signoff run --record`, t30 |
+| flat timing | both netlists, each shard copy's SPEF, every mode | func: setup +1.0 ps at SS, hold +9.1 ps at FF, every driver annotated (t27 with s28: -8.2 ps, +9.8 ps); scan_shift and scan_capture: setup +1,543.7 ps at SS, hold +7.5 ps at FF; mbist as func | `make flat-sta`, t30 with s30 |
 | capacity | 8,192 flows | 8,192 slots; first FAILED insert at 70.4% fill (mean of 8 seeds, worst 66.6%), so about 5,770 flows; with any sequence of moves the block stops at 85.1% (100 seeds). **Miss** | `make fill`, `make fill-limits` |
 | header interval | at most 4.0 cycles a port | 4.0 | bench `workload` |
 | insert interval | at most 16.0 cycles | 16.0 | bench `workload` |
 | latency | at most 15 cycles | 14 | bench `latency` |
-| MBIST, all 80 macros | within 20,000 core cycles | 3,261 in the RTL bench; 3,202 in the gate-level MBIST simulation of the final netlists (t27 with s28) | bench `mbist`, `make mbist-sim` |
+| MBIST, all 80 macros | within 20,000 core cycles | 3,261 in the RTL bench; 3,202 in the gate-level MBIST simulation of the final netlists (t30 with s30) | bench `mbist`, `make mbist-sim` |
 | cells, shard | planned about 24,000, locked ceiling 48,000 | 31,308 at synthesis (28,661 without buffers and ties); 38,769 placed in the final database (s30) (fillers, decaps and taps aside) | `signoff run`, s28 |
-| cells, top | planned about 18,000, locked ceiling 36,000 | 38,584 at synthesis, 35,344 without buffers; 46,866 placed (t27). **Over the ceiling** | `signoff run`, t27 |
-| SLVT share | at most 32% at each level | shard 5.6% (s30), top 5.6% (t27) | target check |
+| cells, top | planned about 18,000, locked ceiling 36,000 | 38,584 at synthesis, 35,344 without buffers; 47,256 placed (t30). **Over the ceiling** | `signoff run`, t30 |
+| SLVT share | at most 32% at each level | shard 5.6% (s30), top 5.7% (t30) | target check |
 | shard utilization | 52% routed | 52.4% | `signoff run`, s30 |
-| top aspect | about 1.4:1 | 1.388:1 (735.9 x 530.3 um) | target check, t24 |
+| top aspect | about 1.4:1 | 1.388:1 (735.9 x 530.3 um) | target check, t30 |
 | channels | at most 12 um | 11.79 um in the shard, 10.08 um between shards | target check |
-| insertion delay | 595 ps flat; shares of 320 ps to a shard pin and 225 ps inside (330 and 210 until the clean rebuild, the specification's Clocking section) | flat 559.7 ps over 61,122 flops; the AXI4-Lite tree 591.5 ps (limit 714); shard pins 290.7 to 304.9 ps at SS; inside the shard 222.7 ps mean from its root (s28) | `make clock-check`, t27 with s28; s28's final report |
-| skew | 100 ps flat; a share of 65 ps inside a shard (50 until the clean rebuild) | flat 79.9 ps (479.8 to 559.7 ps); the top's own flops 479.8 to 534.1 ps; 61.1 to 61.2 ps in each shard copy | `make clock-check`, t27 with s28 |
-| scan | 4 chains a level, within 2%, lockups | shard 4 x 1,640/1,641 (0.06%); top 2,220/2,220/2,220/2,221 (0.05%) with 2 lockup latches; the shift simulation passes the shard's 4 chains (s28) and all 36 of the top (t27) | target check, scan shift |
-| IR drop | 0.6% shard, 1.8% top | shard 0.483% VDD, 0.444% VSS (s30); top 1.036% VDD, 1.017% VSS (t27) | `signoff run`, s30, t27 |
-| DRC, LVS, antennas | clean | shard (s30) and top (t27, merged GDS) DRC (258 rules) and LVS clean, no routing short (the kit has no antenna rules) | `signoff run`, s28, t27 |
+| insertion delay | 595 ps flat; shares of 320 ps to a shard pin and 225 ps inside (330 and 210 until the clean rebuild, the specification's Clocking section) | flat 536.8 ps over 61,122 flops; the AXI4-Lite tree 593.9 ps (limit 714); shard pins 276.0 to 283.0 ps at SS; inside the shard 222.7 ps mean from its root (s28, whose tree s30 repeats) | `make clock-check`, t30 with s30; s28's final report |
+| skew | 100 ps flat; a share of 65 ps inside a shard (50 until the clean rebuild) | flat 94.1 ps (442.7 to 536.8 ps), 5.9 ps within the limit (t27 with s28: 79.9 ps); the top's own flops 442.7 to 508.0 ps, the shard copies' 468.7 to 536.8 ps; 61.1 to 61.2 ps in each shard copy | `make clock-check`, t30 with s30 |
+| scan | 4 chains a level, within 2%, lockups | shard 4 x 1,640/1,641 (0.06%); top 2,220/2,220/2,220/2,221 (0.05%) with 2 lockup latches; the shift simulation passes the shard's 4 chains (s30) and all 36 of the top (t30) | target check, scan shift |
+| IR drop | 0.6% shard, 1.8% top | shard 0.483% VDD, 0.444% VSS (s30); top 1.036% VDD, 1.017% VSS (t30) | `signoff run`, s30, t30 |
+| DRC, LVS, antennas | clean | shard (s30) and top (t30, merged GDS) DRC (258 rules) and LVS clean, no routing short (the kit has no antenna rules) | `signoff run`, s30, t30 |
 | coverage | 90% of lines and branches | 99.38% lines, 99.35% branches of the shard's run; 99.54% lines, 96.89% branches of the top's bench | `signoff run`, s30; the bench's own run of `30370a4` |
-| mutants | 26 of 30 and 14 of 20 | shard 29 of 30 and 19 of 20 (s30); top 28 of 30 and 18 of 20 (t27), the survivors reasoned equivalent in `doc/test_plan.rst` | `signoff run`, s28, t27 |
+| mutants | 26 of 30 and 14 of 20 | shard 29 of 30 and 19 of 20 (s30); top 28 of 30 and 18 of 20 (t30), the survivors reasoned equivalent in `doc/test_plan.rst` | `signoff run`, s30, t30 |
 
-The shard's figures come from run s30 and the top's from run t27 where the
-row names it, else from t24 (sources named above; the records are in
-`runs/`); the bench
+The shard's figures come from run s30 and the top's from run t30 where the
+row names it (sources named above; the records are in `runs/`); the bench
 figures from the bench runs of `30370a4` and from CI. CI's run on a clean
 clone of `f4332d2` passed (10 passed, 0 failed, 837 s, empty HOME, beside
 t30's detailed route); the commit after it changes only this line.
 
 ### Open items
 
-- The top is not signed off: t27 is SIGNOFF FAIL on two slew pins at SS
-  (row `fcl_top:electrical:slew/*/SS`), which the fix stage's buffers
-  caused, and flat timing misses by 8.2 ps on `rpt_ready` (row
-  `flat_timing`). The mends (`b14db44`; `c4403c1` and `ca108e5`) came
-  after t27, and t30 is the first top run that the committed flow builds
-  with them; scratch run t28 carried them to its fix stage and was
-  stopped to leave the router's memory to s30. t26's TAP leaf is mended
-  in t27, whose clock slew passes with 1.1 ps to spare (worst 58.9 ps at
-  TT against 60).
-- Release 1.0 is not made: it needs both levels signed off by one
-  `make signoff` from a clean checkout, with `--record`, and then
-  `make release` (`signoff run --release` on both levels, which compares
-  its figures with that record).
-- The hand-off's slack step failed on s30 (scan modes at SS 2.09 ps from
-  sign-off's against a fixed 2 ps bound). The difference is exactly the
-  arrival offset between the written SDC's one reference register and
-  the one sign-off takes at SS, and the step is now bounded by that
-  offset, measured at each corner (`cf06f1a`). The shard's hand-off then
-  passes on s30 (48 files, 465 s); the top's has not run on a current
-  top.
+- The top is not signed off: t30 is SIGNOFF FAIL on clock slew at TT on
+  one leaf (row `fcl_top:clocks:slew/*/TT`). t31 carries the tree stage's
+  leaf slew rule and was in its detailed route at this commit; its
+  folder's `signoff/pending` leaves the row out, so that its sign-off
+  judges the mend. The ECO's clock-slew rule still resizes a leaf's
+  driver by one size a run, which does not mend a leaf whose wire sets
+  its edge; it is unchanged, since a change would rerun the shard's ECO.
+- The flat skew, 94.1 ps against 100 on t30 with s30 (79.9 ps on t27),
+  leaves 5.9 ps: the top's own flops now start at 442.7 ps, 26 ps before
+  the shard copies' earliest flop (468.7 ps). In the flow's own clock
+  reports at SS the tree at global route is as t27's (first top flop
+  476.0 ps against 479.4, shard pins 274.4 ps mean against 277.8), and
+  the whole tree is earlier only in the final database (447.9 ps against
+  480.3; shard pins 259.2 ps against 277.7). A probe reads the shard
+  tree's column buffer 14.3 ps earlier in the first detailed route's
+  extraction than in the global route's estimate (246.3 against 260.6
+  ps), so the change comes with the detailed route; which wires make it
+  is not yet read.
+- Release 1.0 is not made: it needs the top signed off by `make signoff`
+  with `--record`, and then `make release` (`signoff run --release` on
+  both levels, which compares its figures with that record). The shard's
+  half has run and passes on s30.
+- The hand-off's slack step is bounded by the arrival offset between the
+  written SDC's one reference register and the one sign-off takes at each
+  corner (`cf06f1a`). `make handoff` on s30 and t30 builds and reads
+  every view of both levels (48 and 53 files, every step passing; the
+  slack step within 2.09 ps of sign-off at the shard, its reference
+  offset, and 0.39 ps at the top); the top's views carry t30's FAIL
+  verdict. `doc/integration_figures.rst` is generated from that hand-off
+  and from t30's flat checks.
 - The shard pins' spread after extraction (40.5 ps in t24 against 11.6 ps
   at global route) comes from the coupling on the shard tree's branch
   wires (0.1 to 26.7 fF against 9 to 18 fF to ground). The spacing rule
