@@ -90,7 +90,13 @@ against 480.3 ps; shard pins 259.2 against 277.7 ps). A probe reading
 t30's first detailed route with the ECO's extraction puts the shard
 tree's column buffer ``shard_clock_column17140`` at 246.3 ps against
 260.6 ps in the global route's estimate, so the change comes with the
-detailed route; which wires make it is not read.
+detailed route. In sign-off's SS extraction the shard tree's 12 trunk
+nets (``shard_clock_trunk``, ``_repeater``, ``_branch`` and ``_column``)
+carry 58.3 fF of coupling in t30 against 79.7 fF in t27 (111.3 against
+114.7 fF to ground), which fits the shard pins' earlier arrival; the 52
+region feed nets carry more in t30 (193.7 against 169.0 fF), and why the
+top's own flops moved further than the shard copies' (first flop 37 ps
+earlier against 11 ps) is not read.
 
 The leaf
 --------

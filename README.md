@@ -153,8 +153,11 @@ t30's detailed route); the commit after it changes only this line.
   480.3; shard pins 259.2 ps against 277.7). A probe reads the shard
   tree's column buffer 14.3 ps earlier in the first detailed route's
   extraction than in the global route's estimate (246.3 against 260.6
-  ps), so the change comes with the detailed route; which wires make it
-  is not yet read.
+  ps), so the change comes with the detailed route. In sign-off's SS
+  extraction the shard tree's 12 trunk nets carry 58.3 fF of coupling
+  against t27's 79.7 fF, which fits the shard pins' earlier arrival; why
+  the top's own flops moved further (37 ps at the first against 11 ps at
+  the shard copies' first) is not yet read.
 - Release 1.0 is not made: it needs the top signed off by `make signoff`
   with `--record`, and then `make release` (`signoff run --release` on
   both levels, which compares its figures with that record). The shard's
