@@ -96,7 +96,7 @@ carry 58.3 fF of coupling in t30 against 79.7 fF in t27 (111.3 against
 114.7 fF to ground), which fits the shard pins' earlier arrival; the 52
 region feed nets carry more in t30 (193.7 against 169.0 fF), and why the
 top's own flops moved further than the shard copies' (first flop 37 ps
-earlier against 11 ps) is not read.
+earlier against 15 ps) is not read.
 
 The leaf
 --------

@@ -156,7 +156,7 @@ t30's detailed route); the commit after it changes only this line.
   ps), so the change comes with the detailed route. In sign-off's SS
   extraction the shard tree's 12 trunk nets carry 58.3 fF of coupling
   against t27's 79.7 fF, which fits the shard pins' earlier arrival; why
-  the top's own flops moved further (37 ps at the first against 11 ps at
+  the top's own flops moved further (37 ps at the first against 15 ps at
   the shard copies' first) is not yet read.
 - Release 1.0 is not made: it needs the top signed off by `make signoff`
   with `--record`, and then `make release` (`signoff run --release` on
