@@ -96,7 +96,14 @@ carry 58.3 fF of coupling in t30 against 79.7 fF in t27 (111.3 against
 114.7 fF to ground), which fits the shard pins' earlier arrival; the 52
 region feed nets carry more in t30 (193.7 against 169.0 fF), and why the
 top's own flops moved further than the shard copies' (first flop 37 ps
-earlier against 15 ps) is not read.
+earlier against 15 ps) is not read. The earliest top flops are those of
+``u_counters`` (204 flops): in sign-off's SS reading their mean is 425.1 ps
+in t30 against 463.8 ps in t27, the other top modules' means 448 to 475
+ps. A probe of their arrivals at SS puts the change in the detailed route
+again: mean 481.5 ps at t30's global route (t27: 489.9 ps) and 453.7 ps in
+its first route's extraction, where ``u_dispatch`` goes from 501.5 to
+480.1 ps and ``u_merge`` from 508.2 to 504.7 ps. t31's global route reads
+484.9 ps for them, as t30's did.
 
 The leaf
 --------

@@ -157,7 +157,9 @@ t31's detailed route); the commit after it changes only this line.
   extraction the shard tree's 12 trunk nets carry 58.3 fF of coupling
   against t27's 79.7 fF, which fits the shard pins' earlier arrival; why
   the top's own flops moved further (37 ps at the first against 15 ps at
-  the shard copies' first) is not yet read.
+  the shard copies' first) is not yet read; the earliest are the 204
+  flops of `u_counters`, 28 ps earlier in a probe of t30's first route
+  than at its global route, where the others move 3 to 21 ps.
 - Release 1.0 is not made: it needs the top signed off by `make signoff`
   with `--record`, and then `make release` (`signoff run --release` on
   both levels, which compares its figures with that record). The shard's
