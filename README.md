@@ -132,8 +132,8 @@ What changed in the flow since t27 (records
 The shard's figures come from run s30 and the top's from run t30 where the
 row names it (sources named above; the records are in `runs/`); the bench
 figures from the bench runs of `30370a4` and from CI. CI's run on a clean
-clone of `d742029` passed (10 passed, 0 failed, 828 s, empty HOME, beside
-t31's detailed route); the commit after it changes only this line.
+clone of `305abec` passed (10 passed, 0 failed, 1,044 s, empty HOME, beside
+t31's ECO stage); the commit after it changes only this line.
 
 ### Open items
 
