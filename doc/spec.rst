@@ -278,13 +278,22 @@ Dispatch
 The shard select of a header is computed with the key (it is three CRC bits,
 so the parser's last stage can form it), and the learn input stage computes
 the shard select of each command in the same way. Arbitration in cycle 3 then
-knows the shard of every candidate. It grants one request a cycle, round
-robin over port 0, port 1 and learn, under two rules. A lookup is not granted
-to the shard that took a lookup in the previous cycle, so every shard's
-engine gets at least every other SRAM cycle. A learn command is not granted
-while its shard has no credit, so it waits in the learn input register and
-lookups go on. Each shard has ``PENDING_DEPTH`` credits; one is taken at a
-learn grant and one returned when the shard's completion is taken.
+knows the shard of every candidate. It grants one request a cycle under two
+rules. A lookup is not granted to the shard that took a lookup in the
+previous cycle, so every shard's engine gets at least every other SRAM cycle.
+A learn command is not granted while its shard has no credit, so it waits in
+the learn input register and lookups go on. Each shard has
+``PENDING_DEPTH`` credits; one is taken at a learn grant and one returned
+when the shard's completion is taken.
+
+The two ports take turns. A learn command goes in a cycle in which no lookup
+is requested, and a command that has been passed over once goes first in the
+next cycle, so it waits at most one cycle for lookups. When the headers of
+both ports fall in one shard, their lookups need every other cycle, which is
+all that the first rule allows that shard. The passed-over command then takes
+the cycle after a lookup, which the first rule closes to that shard anyway,
+so the ports keep one header every four cycles while inserts arrive at any
+phase.
 
 An exception takes no lookup. Its result waits its turn in the port's context
 queue, which holds the priority and status of every header in flight, in
@@ -336,10 +345,17 @@ macro. A read that differs from the expected word sets that macro's fail flag.
 When the last element ends, the shard raises ``mbist_done`` and clears its
 table. ``mbist_run`` falls when the synchronized start bit falls, which
 ``tap_trst_n`` also causes. A shard whose ``mbist_run`` falls during a test
-stops, leaves ``mbist_done`` low, and clears its table. The ports reopen only
-when ``mbist_run`` is low and every shard is ready. The done flags are
-synchronized into ``tck``, and the TAP captures a shard's fail flags only
-while its synchronized done flag is high. The TAP and its registers use
+stops, leaves ``mbist_done`` low, and clears its table. A request whose start
+bit falls before the test has started keeps the ports closed until the block
+is idle, and then raises ``mbist_run`` for one cycle, so every shard starts
+and at once stops its test and clears its table in the same way. The ports
+reopen only when ``mbist_run`` is low and every shard is ready.
+
+A shard clears its done and fail flags when its test starts. From a request
+until then, the flags are those of the last test, so the top reads the done
+flags as 0 from the request until three cycles after ``mbist_run`` rises.
+The done flags are synchronized into ``tck``, and the TAP captures a shard's
+fail flags only while its synchronized done flag is high. The TAP and its registers use
 asynchronous reset and stay off the scan chains.
 
 Clocking and resets

@@ -1,8 +1,10 @@
 // Dispatch of lookups and learn commands onto the shared request bus. Each
-// cycle one request is granted, round robin over port 0, port 1 and the learn
-// input stage, and it then passes the hash stage and the request bus register
-// at the spine centre. A lookup is held back from the shard that took a lookup
-// in the previous cycle, and a learn command from a shard without a credit.
+// cycle one request is granted, and it then passes the hash stage and the
+// request bus register at the spine centre. A lookup is held back from the
+// shard that took a lookup in the previous cycle, and a learn command from a
+// shard without a credit. The two ports take turns, and a learn command gives
+// way to a lookup once and then goes first, so it never takes a cycle that a
+// lookup needs when both ports' headers fall in one shard.
 module fcl_dispatch
   import fcl_pkg::*;
 (
@@ -88,7 +90,9 @@ module fcl_dispatch
   // Arbitration
   logic                 last_lookup_valid_q;
   logic [2:0]           last_lookup_shard_q;
-  logic [1:0]           priority_q;
+  logic                 port1_turn_q;
+  logic                 learn_passed_q;
+  logic                 learn_first;
   logic [2:0]           request;
   logic [2:0]           grant;
   logic [2:0]           grant_shard;
@@ -195,27 +199,26 @@ module fcl_dispatch
   assign request[PORT1] = hdr1_valid & (hdr1_status == NEEDS_LOOKUP) & context1_room & table_ready & ~(last_lookup_valid_q & (last_lookup_shard_q == hdr1_shard));
   assign request[LEARN] = learn_known_q & credit_free[learn_shard_q] & table_ready;
 
-  // Round robin, the grantee passes priority to the next requester
-  always_comb begin
-    unique case (priority_q)
-      2'd1: grant = request[PORT1] ? 3'b010 : request[LEARN] ? 3'b100 : request[PORT0] ? 3'b001 : 3'b000;
-      2'd2: grant = request[LEARN] ? 3'b100 : request[PORT0] ? 3'b001 : request[PORT1] ? 3'b010 : 3'b000;
-      default: grant = request[PORT0] ? 3'b001 : request[PORT1] ? 3'b010 : request[LEARN] ? 3'b100 : 3'b000;
-    endcase
-  end
+  // Grants
+  // A learn command that waits while a lookup is granted goes first in the
+  // next cycle, in which the same-shard rule holds back that shard's lookups.
+  assign learn_first = request[LEARN] & (learn_passed_q | ~(request[PORT0] | request[PORT1]));
+  assign grant[LEARN] = learn_first;
+  assign grant[PORT0] = request[PORT0] & ~learn_first & (~port1_turn_q | ~request[PORT1]);
+  assign grant[PORT1] = request[PORT1] & ~learn_first & (port1_turn_q | ~request[PORT0]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      priority_q <= 2'd0;
+      port1_turn_q <= 1'b0;
+      learn_passed_q <= 1'b0;
       last_lookup_valid_q <= 1'b0;
     end else begin
       if (grant[PORT0]) begin
-        priority_q <= 2'd1;
+        port1_turn_q <= 1'b1;
       end else if (grant[PORT1]) begin
-        priority_q <= 2'd2;
-      end else if (grant[LEARN]) begin
-        priority_q <= 2'd0;
+        port1_turn_q <= 1'b0;
       end
+      learn_passed_q <= request[LEARN] & ~grant[LEARN];
       last_lookup_valid_q <= grant[PORT0] | grant[PORT1];
     end
   end

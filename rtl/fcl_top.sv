@@ -108,6 +108,7 @@ module fcl_top
   logic                          ports_open;
   logic                          mbist_close;
   logic                          mbist_run;
+  logic                          mbist_stale;
   logic                          shard_mbist_run_q;
   logic                          tap_mbist_start;
   logic [1:0]                    ingress_quiet_q;
@@ -182,6 +183,7 @@ module fcl_top
   logic [SHARDS-1:0][TAG_W-1:0]  lcp_tag;
   logic [SHARDS-1:0]             mbist_done;
   logic [SHARDS*MACROS-1:0]      mbist_fail;
+  logic [SHARDS-1:0]             status_done;
   logic [4*SHARDS-1:0]           shard_test_so;
 
   // Report and counters
@@ -773,6 +775,10 @@ module fcl_top
   );
 
   // TAP and MBIST
+  // The done flags of the last test read 0 from a new request until the
+  // shards have cleared them, and the TAP shows fail flags only behind done.
+  assign status_done = mbist_done & ~{SHARDS{mbist_stale}};
+
   fcl_tap u_tap (
     .tck        (tap_tck),
     .trst_n     (tap_trst_n),
@@ -780,7 +786,7 @@ module fcl_top
     .tdi        (tap_tdi),
     .tdo        (tap_tdo),
     .mbist_start(tap_mbist_start),
-    .mbist_done (mbist_done),
+    .mbist_done (status_done),
     .mbist_fail (mbist_fail)
   );
 
@@ -791,7 +797,8 @@ module fcl_top
     .table_ready(table_ready_q),
     .idle       (block_idle),
     .mbist_close(mbist_close),
-    .mbist_run  (mbist_run)
+    .mbist_run  (mbist_run),
+    .mbist_stale(mbist_stale)
   );
 
   // Scan outputs

@@ -7,6 +7,12 @@ synth = "build/fcl_shard/1_synth.v"
 odb = "build/fcl_shard/9_final.odb"
 gds = "build/fcl_shard/9_final.gds"
 
+# Power and IR at the sustained full-rate workload, between the figures that
+# the workload run prints around its traffic
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 # The kit's model ORs write data into the word; ours writes plainly
 [[macro]]
 name = "fakeram_256x128"

@@ -11,6 +11,12 @@ synth = "build/fcl_top/1_synth.v"
 odb = "build/fcl_top/9_final.odb"
 gds = "build/fcl_top/9_final.gds"
 
+# Power and IR at the sustained full-rate workload, between the figures that
+# the workload run prints around its traffic
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 # The kit's model ORs write data into the word; ours writes plainly
 [[macro]]
 name = "fakeram_256x128"
@@ -60,7 +66,8 @@ reason = "the top's four chains are stitched into the placed netlist; the RTL ti
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_shard*.mbist_done", "u_tap.start_q_reg"]
-reason = "the MBIST done flags enter tck and the start bit enters clk through two-stage synchronizers"
+gated_by = ["u_mbist_ctrl.stale_q_reg"]
+reason = "the MBIST done flags enter tck and the start bit enters clk through two-stage synchronizers; the core's stale flag clears the done flags from a new request until the shards have cleared their own, and it rises only while they are steady and falls only once they are low, so the gate adds no glitch"
 
 [[crossing]]
 scheme = "qualified"
