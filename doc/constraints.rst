@@ -293,8 +293,8 @@ reaches only the SI pin of a scan flop whose SE follows the shard's
 ``test_se``, and at the top each shard's ``test_se`` follows the port. With
 ``test_se`` held at 0, as in ``func`` and ``mbist``, every scan flop takes D
 and no value on ``test_si`` reaches a register. The same holds for the top's
-own chains. In those two modes the SDC drops the setup check from the
-``test_si`` ports; the hold check stays. The exception names the ports and
+own chains. In those two modes the SDC bounds the setup of the ``test_si``
+ports at the 10 ns scan period; the hold check stays. The exception names the ports and
 no pin, because flat timing of both netlists reaches the shards' SI pins,
 whose setup check in the Liberty ignores SE (run t9 read -551 ps there with
 an exception that ended at the shards' pins). The scan modes time the same paths against the 10 ns scan

@@ -406,7 +406,8 @@ Misses and LEARN records wait in two FIFOs of their own, four records
 each, ahead of one report register that drives the port. When both FIFOs hold
 records, the port takes them in turn. A miss that finds its FIFO holding four
 records is dropped and counted in ``MISS_DROP`` (a record leaving in the same
-cycle does not make room). Every MISS result therefore either leaves as a
+cycle does not make room). A miss meets its FIFO in the cycle before its MISS
+result leaves. Every MISS result therefore either leaves as a
 MISS report or is counted in ``MISS_DROP``, exactly once. A LEARN record is never dropped: the
 shard holds its completion until there is room. ``rpt_ready`` must never be
 made to depend on ``lrn_ready``, since learn credits return only as LEARN
@@ -478,7 +479,8 @@ whose ``wstrb`` bit is set. At most one write and one read are outstanding.
      - ``d[5:3]``
      - bits 2:0, priority of DSCP ``d`` (``d`` from 0 to 63)
 
-Other offsets read zero and ignore writes. Counters are 32 bits, wrap, and are
+Other offsets read zero and ignore writes. Bits outside a register's field
+read zero and ignore writes. Counters are 32 bits, wrap, and are
 cleared by ``rst_n`` only. ``DEFAULT_QUEUE`` and the DSCP table are cleared by
 ``s_axil_aresetn`` only.
 
@@ -499,12 +501,15 @@ cycle, so its lookups return HIT throughout the move. At the ports, a
 testbench must therefore accept either outcome for a header whose last beat
 is accepted while a command of the same key is between ``lrn_valid`` and its
 LEARN report, and exactly the final outcome for a header whose last beat
-comes after that report.
+comes after that report. A header whose result leaves no later than 12 cycles
+after the cycle that accepts a learn command sees the table as it was before
+that command.
 
 DSCP table write against a header in flight. The entry is read when the
-header is parsed. A header whose last beat is accepted within 8 ``clk``
-cycles of the write response may carry the old or the new priority. Order is
-otherwise free.
+header is parsed. Let k be the first ``clk`` cycle in which
+``s_axil_bvalid`` is high for the write. A header whose last beat is
+accepted before cycle k-8 carries the old priority, one accepted after cycle
+k+8 the new one, and one in between either.
 
 ``DEFAULT_QUEUE`` write against a result in flight. The queue is taken when
 a result is assembled in the merge, not when its header is parsed. Let cycle
@@ -526,9 +531,10 @@ full. The LEARN record waits in the shard while the learn FIFO is full.
 
 Counter increment against a read. A result counts in ``HIT_COUNT``,
 ``MISS_COUNT`` or ``EXCEPTION_COUNT`` two ``clk`` cycles after its valid
-cycle, and a dropped miss in ``MISS_DROP`` two cycles after the drop. A
-header counts in ``HDRn_COUNT`` when dispatch takes its record, which is
-later than its last beat while dispatch is stalled. A read whose address is
+cycle, and a dropped miss in ``MISS_DROP`` two cycles after the valid cycle
+of its MISS result. A header counts in ``HDRn_COUNT`` when dispatch takes its
+record, which is after its last beat is accepted and before its result
+leaves. A read whose address is
 accepted within these windows returns the value before or after the
 increment.
 
@@ -572,12 +578,17 @@ flag is high, and zeros otherwise. The start bit is updated in Update-DR and
 cleared by ``tap_trst_n`` and by Test-Logic-Reset.
 
 MBIST runs when the synchronized start bit rises, after the block has closed
-ingress and learn and every shard is idle. It runs March C- on all 80 macros in
-parallel (2,560 operations a macro). Ingress and learn stay closed while the
-start bit is high. When the start bit falls, or the test is aborted by
-``rst_n`` or ``tap_trst_n``, every shard clears its table before the ports
-reopen. A start bit that is already high when ``rst_n`` ends never starts a
-test: it must be seen low and then high.
+ingress and learn and every shard is idle. Learn commands accepted before the
+ports close are executed before the test starts, so the test removes their
+flows. It runs March C- on all 80 macros in parallel (2,560 operations a
+macro). Ingress and learn stay closed from the start bit's rising edge until
+the bit falls; a bit that is already high when ``rst_n`` ends closes nothing.
+When the start bit falls, or the test is aborted by ``rst_n`` or
+``tap_trst_n``, every shard clears its table before the ports reopen, also
+when the bit falls before the test has started. A start bit that is already
+high when ``rst_n`` ends never starts a test: it must be seen low and then
+high. From a rising edge of the start bit until the requested test has
+started in the shards, ``MBIST_STATUS`` reads every done flag as 0.
 
 Resets
 ------

@@ -22,8 +22,10 @@ is ``BENCH PASS``. We check the following in every cycle of every run:
   that the learn commands of its key allow (below). TID, queue and rule must
   be the stored payload on HIT, and otherwise the priority, the default
   queue and zero.
-* The priority is the DSCP table entry of the frame, old or new for a table
-  write within 8 cycles of the header's last beat.
+* The priority is the DSCP table entry of the frame, old or new for a header
+  whose last beat is accepted from 8 cycles before a table write takes effect
+  until 8 cycles after its response is taken, a window that holds the
+  interface's cycles k-8 to k+8.
 * Each MISS result leaves as a MISS report with its key and port, in order,
   or is counted as dropped. The count must equal ``MISS_DROP`` at the end.
 * Each LEARN report carries an outstanding tag, the model's status, and
@@ -172,7 +174,7 @@ Runs
        BYPASS and scans back to back, a test started in mid-traffic, a core
        reset with the start bit still high, a start bit raised during a core
        reset, a core reset in mid-test, a ``tap_trst_n`` abort in mid-test
-     - ports closed while the start bit is high, every done flag within
+     - ports closed from the start bit's rising edge until it falls, every done flag within
        20,000 cycles, exactly the fail flag of macro 3 in shard 0, no test
        started where none may start, traffic on a cleared table after each
        end and abort, status zero after the abort

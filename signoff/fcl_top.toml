@@ -106,7 +106,7 @@ scheme = "other"
 from = ["test_si"]
 to = ["u_shard*.test_si"]
 modes = ["func", "mbist"]
-reason = "these modes hold test_se at 0 and drop the setup check from the test_si ports, whose every load, at the top and in the shards, is a scan flop's SI pin selected by test_se (make scan-input-check proves it at both levels), so no value on test_si reaches a register"
+reason = "these modes hold test_se at 0 and bound the setup of the test_si ports at the 10 ns scan period, whose every load, at the top and in the shards, is a scan flop's SI pin selected by test_se (make scan-input-check proves it at both levels), so no value on test_si reaches a register"
 
 # Structure of the final netlist
 [[allow]]
