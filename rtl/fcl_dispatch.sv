@@ -93,6 +93,7 @@ module fcl_dispatch
   logic                 port1_turn_q;
   logic                 learn_passed_q;
   logic                 learn_first;
+  logic                 port1_pick;
   logic [2:0]           request;
   logic [2:0]           grant;
   logic [2:0]           grant_shard;
@@ -203,9 +204,10 @@ module fcl_dispatch
   // A learn command that waits while a lookup is granted goes first in the
   // next cycle, in which the same-shard rule holds back that shard's lookups.
   assign learn_first = request[LEARN] & (learn_passed_q | ~(request[PORT0] | request[PORT1]));
+  assign port1_pick = request[PORT1] & (port1_turn_q | ~request[PORT0]);
   assign grant[LEARN] = learn_first;
-  assign grant[PORT0] = request[PORT0] & ~learn_first & (~port1_turn_q | ~request[PORT1]);
-  assign grant[PORT1] = request[PORT1] & ~learn_first & (port1_turn_q | ~request[PORT0]);
+  assign grant[PORT0] = request[PORT0] & ~port1_pick & ~learn_first;
+  assign grant[PORT1] = port1_pick & ~learn_first;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -232,8 +234,8 @@ module fcl_dispatch
   assign hdr1_ready = context1_room & ((hdr1_status != NEEDS_LOOKUP) | grant[PORT1]);
 
   // Grant register
-  assign grant_shard = grant[LEARN] ? learn_shard_q : grant[PORT1] ? hdr1_shard : hdr0_shard;
-  assign grant_key_mux = grant[LEARN] ? learn_key_q : grant[PORT1] ? hdr1_key : hdr0_key;
+  assign grant_shard = grant[LEARN] ? learn_shard_q : port1_pick ? hdr1_shard : hdr0_shard;
+  assign grant_key_mux = grant[LEARN] ? learn_key_q : port1_pick ? hdr1_key : hdr0_key;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
