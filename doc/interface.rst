@@ -587,8 +587,9 @@ When the start bit falls, or the test is aborted by ``rst_n`` or
 ``tap_trst_n``, every shard clears its table before the ports reopen, also
 when the bit falls before the test has started. A start bit that is already
 high when ``rst_n`` ends never starts a test: it must be seen low and then
-high. From a rising edge of the start bit until the requested test has
-started in the shards, ``MBIST_STATUS`` reads every done flag as 0.
+high. From the request, a few core cycles after the start bit rises, until
+the requested test has started in the shards, ``MBIST_STATUS`` reads every
+done flag as 0.
 
 Resets
 ------

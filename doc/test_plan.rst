@@ -109,11 +109,18 @@ Runs
      - drives
      - checks beyond the scoreboard
    * - ``workload``
-     - 1,024 stored flows, then 4,000 cycles of back-to-back 128-byte frames
-       on both ports (a quarter of them new flows) with an INSERT and a
-       DELETE every 16 cycles
-     - prints ``header_interval_cycles`` and ``insert_interval_cycles`` for
-       sign-off and the activity window for power
+     - 1,024 stored flows and 200 more in shard 0, then 4,000 cycles of
+       back-to-back 128-byte frames on both ports, started in the same cycle
+       and all hitting shard 0, with one INSERT of a new key in every 16
+       cycles, then 4,000 cycles of mixed frames (a quarter of them new
+       flows) with an INSERT and a DELETE in every 16 cycles, each INSERT at
+       a random cycle of its window
+     - one header every 4.0 cycles on each port and one insert every 16.0
+       cycles over both phases, or the run fails; prints
+       ``header_interval_cycles`` and ``insert_interval_cycles`` (the window
+       over the inserts accepted in it) for sign-off, and the window from
+       ``workload_start_ns`` to ``workload_end_ns`` gives the activity for
+       power
    * - ``latency``
      - 24 single headers on an idle block, hits, misses and exceptions on
        both ports
@@ -173,11 +180,19 @@ Runs
      - with ``+stuck_macro=u_shard0.u_sram3 +stuck_bit=77``: TAP IDCODE,
        BYPASS and scans back to back, a test started in mid-traffic, a core
        reset with the start bit still high, a start bit raised during a core
-       reset, a core reset in mid-test, a ``tap_trst_n`` abort in mid-test
+       reset, a core reset in mid-test, a ``tap_trst_n`` abort in mid-test,
+       three requests ended before the block is idle (by a DR scan with TDI
+       0, by ``tap_trst_n`` and by a TMS reset) with LEARN records held at a
+       stalled report port, and a second request after a passing test with
+       the same hold
      - ports closed from the start bit's rising edge until it falls, every done flag within
        20,000 cycles, exactly the fail flag of macro 3 in shard 0, no test
        started where none may start, traffic on a cleared table after each
-       end and abort, status zero after the abort
+       end and abort, status zero after the abort; for the ended requests,
+       ports closed through the table clear, a MISS for every flow stored or
+       accepted before the close and done flags low; for the second request,
+       ``MBIST_STATUS`` zero while the block waits and no done flag within
+       2,560 cycles of the report port's release
    * - ``resets``
      - all three resets at their minimum length from power-up with an access
        in the first cycle after each, each reset alone in mid-traffic (the

@@ -18,6 +18,8 @@ module fcl_tb;
   localparam int COUNT_DELAY = 2;
   localparam int REPORT_PATH_RECORDS = 5;
   localparam int SWEEP_CYCLES = 256;
+  localparam int MARCH_CYCLES = 2560;
+  localparam int WORKLOAD_PHASE = 4000;
   localparam int MIN_CORE_RESET = 16;
   localparam int MIN_AXIL_RESET = 16;
   localparam logic [31:0] ID_VALUE = 32'h46434c01;
@@ -1392,6 +1394,8 @@ module fcl_tb;
 
   tap_state_t tap_state = TLR;
   int tap_update_cycle;
+  int tap_capture_cycle;
+  bit tap_capture_due;
 
   function automatic tap_state_t tap_next(tap_state_t state, logic tms);
     case (state)
@@ -2052,6 +2056,13 @@ module fcl_tb;
       if (tap_state == UPDATE_DR) begin
         tap_update_cycle = int'(cycle);
       end
+
+      // Capture-DR acts on the rising edge after its step, so the next
+      // falling edge dates a capture from above
+      if (tap_capture_due) begin
+        tap_capture_cycle = int'(cycle);
+      end
+      tap_capture_due = tap_state == CAPTURE_DR;
       #(5.0);
       tap_tms_value = tms;
       tap_tdi_value = tdi;
@@ -2370,49 +2381,109 @@ module fcl_tb;
 
     task test_workload();
       key_t keys[$];
+      key_t shard_keys[$];
       int start;
+      int middle;
       int stop;
+      int inserts;
       real header_interval;
       real insert_interval;
       real port_interval [2];
 
-      watchdog_cycles = 40000;
+      watchdog_cycles = 60000;
       start_block(0);
       program_registers();
       traffic_defaults();
       insert_keys(keys, 1024);
-      traffic_keys = keys;
+      insert_keys(shard_keys, 200, 0);
+      foreach (shard_keys[i]) begin
+        payload_t payload;
+        if (!model.find(shard_keys[i], payload)) begin
+          fail($sformatf("bench setup: shard 0 flow %0d is not stored, so its headers would not hit", i));
+        end
+      end
 
-      traffic_new_percent = 25;
+      // Both ports on shard 0, starting together
+      traffic_keys = shard_keys;
+      traffic_new_percent = 0;
       traffic_pad = 128;
-      traffic_on = 1'b1;
-      wait_cycles(40);
-      start = int'(cycle);
-      $display("FIGURE workload_start_ns %0d", $rtoi($realtime));
       header_accepts[0].delete();
       header_accepts[1].delete();
-      insert_accepts.delete();
-      for (int slot = 0; slot < 250; slot++) begin
-        key_t key = new_key();
-        int index = $urandom_range(traffic_keys.size() - 1);
-        void'(learn(1'b0, key, random_payload(), start + 16 * slot));
-        void'(learn(1'b1, traffic_keys[index], random_payload(), start + 16 * slot + 8));
-        remove_traffic_key(index);
-        traffic_keys.push_back(key);
+      traffic_on = 1'b1;
+      wait_cycles(40);
+      if (header_accepts[0].size() == 0 || header_accepts[1].size() == 0 ||
+          header_accepts[0][0] != header_accepts[1][0]) begin
+        fail("bench setup: the one-shard headers did not start in the same cycle on both ports");
       end
-      while (int'(cycle) < start + 4000) begin
+      start = int'(cycle);
+      middle = start + WORKLOAD_PHASE;
+      stop = middle + WORKLOAD_PHASE;
+      $display("FIGURE workload_start_ns %0d", $rtoi($realtime));
+      insert_accepts.delete();
+
+      // One insert in each 16-cycle window, at a random cycle of it
+      for (int slot = 0; slot < WORKLOAD_PHASE / 16; slot++) begin
+        key_t key = new_key();
+        void'(learn(1'b0, key, random_payload(), start + 16 * slot + $urandom_range(15)));
+        keys.push_back(key);
+      end
+
+      // Mixed phase, with each delete half a window from its insert
+      for (int slot = 0; slot < WORKLOAD_PHASE / 16; slot++) begin
+        key_t key = new_key();
+        int index = $urandom_range(keys.size() - 1);
+        int offer = middle + 16 * slot + $urandom_range(15);
+        if (offer - middle - 16 * slot < 8) begin
+          void'(learn(1'b0, key, random_payload(), offer));
+          void'(learn(1'b1, keys[index], random_payload(), offer + 8));
+        end else begin
+          void'(learn(1'b1, keys[index], random_payload(), offer - 8));
+          void'(learn(1'b0, key, random_payload(), offer));
+        end
+        keys[index] = keys[keys.size() - 1];
+        void'(keys.pop_back());
+        keys.push_back(key);
+      end
+
+      while (int'(cycle) < middle) begin
         @(posedge clk);
       end
-      stop = int'(cycle);
+      traffic_keys = keys;
+      traffic_new_percent = 25;
+      while (int'(cycle) < stop) begin
+        @(posedge clk);
+      end
       $display("FIGURE workload_end_ns %0d", $rtoi($realtime));
 
+      // Offers sit at random cycles, so the insert rate is counted against
+      // the window rather than taken from the first and last accepts
+      inserts = 0;
+      foreach (insert_accepts[i]) begin
+        if (insert_accepts[i] >= start && insert_accepts[i] < stop) begin
+          inserts++;
+        end
+      end
+      insert_interval = inserts > 0 ? real'(stop - start) / real'(inserts) : 1.0e9;
       port_interval[0] = interval(header_accepts[0], start, stop);
       port_interval[1] = interval(header_accepts[1], start, stop);
       header_interval = port_interval[0] > port_interval[1] ? port_interval[0] : port_interval[1];
-      insert_interval = interval(insert_accepts, start, stop);
-      $display("BENCH workload port 0 %0.3f, port 1 %0.3f cycles per header", port_interval[0], port_interval[1]);
+      $display("BENCH workload one shard: port 0 %0.3f, port 1 %0.3f cycles per header",
+               interval(header_accepts[0], start, middle), interval(header_accepts[1], start, middle));
+      $display("BENCH workload mixed: port 0 %0.3f, port 1 %0.3f cycles per header",
+               interval(header_accepts[0], middle, stop), interval(header_accepts[1], middle, stop));
+      $display("BENCH workload port 0 %0.3f, port 1 %0.3f cycles per header, %0d inserts in %0d cycles",
+               port_interval[0], port_interval[1], inserts, stop - start);
       $display("FIGURE header_interval_cycles %0.3f", header_interval);
       $display("FIGURE insert_interval_cycles %0.3f", insert_interval);
+      for (int port = 0; port < 2; port++) begin
+        if (port_interval[port] > 4.0) begin
+          fail($sformatf("port %0d took one header every %0.3f cycles in the workload, limit 4.0", port,
+                         port_interval[port]));
+        end
+      end
+      if (insert_interval > 16.0) begin
+        fail($sformatf("one insert every %0.3f cycles in the workload, limit 16.0", insert_interval));
+      end
       finish_test("workload");
     endtask
 
@@ -3558,13 +3629,190 @@ module fcl_tb;
       end
     endtask
 
+    // A whole test, which leaves every done flag set
+    task mbist_complete(string where);
+      int start;
+      int done;
+      mbist_start(1'b1);
+      start = tap_update_cycle;
+      wait_closed(where);
+      wait_in_flight(where);
+      table_cleared();
+      mbist_pass(start, done);
+      mbist_start(1'b0);
+      wait_ready(where, 4000);
+    endtask
+
+    task watch_closed(int last, string where);
+      int start = int'(cycle);
+      while (int'(cycle) < last) begin
+        @(posedge clk);
+        if (ing0_tready || ing1_tready || lrn_ready) begin
+          fail($sformatf("%s: ports open %0d cycles after the watch began (ing0 %0d ing1 %0d lrn %0d)", where,
+                         int'(cycle) - start, ing0_tready, ing1_tready, lrn_ready));
+          return;
+        end
+      end
+    endtask
+
+    // Stored flows, then 12 inserts to one shard held behind the stalled
+    // report port, so credits stay out and the block cannot go idle
+    task hold_credits(ref key_t stored[$], ref key_t held[$], input string where);
+      learn_command commands[$];
+      int shard = $urandom_range(1, SHARDS - 1);
+      for (int i = 0; i < 16; i++) begin
+        key_t key = new_key();
+        stored.push_back(key);
+        commands.push_back(learn(1'b0, key, random_payload()));
+      end
+      wait_learned(where);
+      foreach (commands[i]) begin
+        if (commands[i].record.status != INSERTED) begin
+          fail($sformatf("bench setup %s: flow %0d gave status %0d in the model", where, i, commands[i].record.status));
+        end
+      end
+      report_mode = REPORT_STALL;
+      for (int i = 0; i < 12; i++) begin
+        key_t key = shard_key(shard);
+        held.push_back(key);
+        void'(learn(1'b0, key, random_payload()));
+      end
+      wait_cycles(200);
+      $display("BENCH %s: %0d of 12 inserts to shard %0d accepted with the report port stalled", where,
+               shard_outstanding[shard], shard);
+      if (shard_outstanding[shard] == 0) begin
+        fail($sformatf("bench setup %s: no insert to shard %0d was accepted", where, shard));
+      end
+    endtask
+
+    // A request that ends before the block is idle still clears every
+    // table before the ports reopen, and hides the done flags of the test
+    // before it. Ways: 0 DR scan with TDI 0, 1 tap_trst_n, 2 TMS reset.
+    task mbist_request_ended(int way);
+      key_t stored[$];
+      key_t held[$];
+      logic [127:0] status;
+      int ended;
+      string where = way == 0 ? "MBIST request ended by a DR scan" : way == 1 ? "MBIST request ended by tap_trst_n" :
+                     "MBIST request ended by a TMS reset";
+
+      mbist_complete({where, ", test before it"});
+      hold_credits(stored, held, where);
+      mbist_start(1'b1);
+      wait_closed(where, 80);
+      table_cleared();
+      watch_closed(int'(cycle) + 500, where);
+
+      // The sweep can only begin once the core sees the start bit low, which
+      // is after the mark taken here
+      if (way == 0) begin
+        tap_dr(1, 128'd0, status);
+        ended = int'(cycle);
+        watch_closed(ended + SWEEP_CYCLES - 4, {where, ", table clear"});
+      end else begin
+        ended = int'(cycle);
+        fork
+          if (way == 1) begin
+            tap_reset_pin(1'b0);
+          end else begin
+            tap_reset_tms();
+          end
+          watch_closed(ended + SWEEP_CYCLES - 4, {where, ", table clear"});
+        join
+      end
+
+      report_mode = REPORT_ALWAYS;
+      wait_ready(where, 4000);
+      foreach (held[i]) begin
+        stored.push_back(held[i]);
+      end
+      probe(stored, where);
+      wait_learned(where);
+      tap_instruction(IR_MBIST_STATUS);
+      mbist_status(88, status);
+      if (status[87:0] != '0) begin
+        fail($sformatf("%s: MBIST status %h after the ports reopened, expected the done flags low", where,
+                       status[87:0]));
+      end
+    endtask
+
+    // Done and fail flags of an earlier test must not show once a new test
+    // is requested, while the block waits to go idle
+    task mbist_stale_flags();
+      key_t stored[$];
+      key_t held[$];
+      logic [127:0] status;
+      int released;
+      bit early;
+      string where = "MBIST requested after a test";
+
+      mbist_complete({where, ", first test"});
+      tap_instruction(IR_MBIST_STATUS);
+      mbist_status(8, status);
+      if (status[7:0] != 8'hFF) begin
+        fail($sformatf("%s: done flags %b after the start bit fell, expected them set until the next start", where,
+                       status[7:0]));
+      end
+
+      hold_credits(stored, held, where);
+      mbist_start(1'b1);
+      wait_closed(where, 80);
+      table_cleared();
+
+      // Polled as a test program would, with credits still out
+      tap_instruction(IR_MBIST_STATUS);
+      mbist_status(8, status);
+      if (status[7:0] != 8'h00) begin
+        fail($sformatf("%s: done flags %b while the block waits to go idle", where, status[7:0]));
+      end
+      mbist_status(88, status);
+      if (status[87:0] != '0) begin
+        fail($sformatf("%s: MBIST status %h while the block waits to go idle, expected zero", where, status[87:0]));
+      end
+      if (ing0_tready || ing1_tready || lrn_ready) begin
+        fail($sformatf("%s: ports open while the block waits to go idle", where));
+      end
+
+      // Credits return only from here, so no test ends within March C- of it
+      report_mode = REPORT_ALWAYS;
+      released = int'(cycle);
+      early = 1'b0;
+      do begin
+        mbist_status(8, status);
+        if (ing0_tready || ing1_tready || lrn_ready) begin
+          fail("ports open while the MBIST start bit is high");
+        end
+        if (status[7:0] != 8'h00 && tap_capture_cycle < released + MARCH_CYCLES && !early) begin
+          fail($sformatf("%s: done flags %b captured by cycle %0d, %0d cycles after the report port was released",
+                         where, status[7:0], tap_capture_cycle, tap_capture_cycle - released));
+          early = 1'b1;
+        end
+        if (int'(cycle) - released > 20000) begin
+          fail($sformatf("%s: done flags %b 20,000 cycles after the report port was released", where, status[7:0]));
+          break;
+        end
+      end while (status[7:0] != 8'hFF || tap_capture_cycle < released + MARCH_CYCLES);
+      mbist_status(88, status);
+      if (status[7:0] != 8'hFF || status[87:8] != expected_fail) begin
+        fail($sformatf("%s: MBIST status %h, expected every done flag and fail flags %h", where, status[87:0],
+                       expected_fail));
+      end
+
+      mbist_start(1'b0);
+      wait_ready(where, 4000);
+      foreach (held[i]) begin
+        stored.push_back(held[i]);
+      end
+      probe(stored, where);
+    endtask
+
     task test_mbist();
       key_t keys[$];
       logic [127:0] status;
       int start;
       int done;
 
-      watchdog_cycles = 80000;
+      watchdog_cycles = 160000;
       start_block(0);
 
       // TAP identity, capture and bypass
@@ -3738,6 +3986,13 @@ module fcl_tb;
       if (status[87:0] != '0) begin
         fail($sformatf("MBIST status %h after an abort", status[87:0]));
       end
+
+      // Requests ended before the block went idle
+      for (int way = 0; way < 3; way++) begin
+        mbist_request_ended(way);
+      end
+
+      mbist_stale_flags();
       finish_test("mbist");
     endtask
 
