@@ -849,7 +849,29 @@ commit.
    * - t31
      - top
      - ``make signoff`` in a second clean clone, s30's shard folder and t30's synthesis, from the top's floorplan on s30's views; ``1feacac`` up to the scan stage (the same scan database as t30), ``12059f3`` from the tree stage on (the leaf slew rule), 8 threads
-     - under way when this table was written
+     - ``8_eco`` (0 violations after its route), stopped in its VT stage at the session's end; its machine was replaced, so no later stage ran
+     - -25.3 (flow's reading)
+     - not read
+     - -2.5 (flow's reading)
+     - 0
+     - 0 (router)
+     - not read
+     - not read
+   * - s31
+     - shard
+     - ``make signoff`` of ``cb33c9a`` in a clean clone on a new machine, the shard's RTL and flow as s30's, eight threads
+     - GDS, views, ``signoff run --record``: **SIGNOFF PASS** (28 checks), power 89.9 mW over the workload's full-rate window, IR 0.472% VDD
+     - +8.9
+     - 0
+     - +10.0 FF
+     - 0
+     - 0 (router)
+     - not read
+     - not read
+   * - t32
+     - top
+     - the same ``make signoff`` of ``cb33c9a`` (the top's RTL of ``a8292a6``), from synthesis on s31's views, eight threads
+     - in its tree stage when this table was written
      - not read
      - not read
      - not read

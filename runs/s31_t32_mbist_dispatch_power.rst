@@ -1,0 +1,194 @@
+MBIST request end, stale status, one-shard dispatch and the power window
+========================================================================
+
+Three RTL defects were found by directed tests at the block's ports on
+``8b84e90``, and sign-off took power over the whole workload run. This round
+mends all four and lays both levels out again: s31 is the shard, t32 the
+top, both from ``make signoff`` in a clean clone on a new machine.
+
+The defects
+-----------
+
+A memory test request that ended before its test started left the table
+as it was. ``fcl_mbist_ctrl`` dropped ``request_q`` with the start bit while
+``run_q`` had never risen, so no shard saw ``mbist_run``, and a shard clears
+only after a running test or ``rst_n``. The control now keeps the ports
+closed for such a request until the block is idle and then raises
+``mbist_run`` for one cycle, so every shard starts and at once stops its test
+and clears its table.
+
+The done flags of a finished test stayed visible from a new request until
+the shards started, which waits on the report port without bound. The
+control now marks the flags stale from the request until three cycles after
+a rising edge of ``mbist_run``, and the top reads the done flags as 0 while
+they are stale. The TAP already shows a shard's fail flags only behind its
+synchronized done flag, so they are hidden too. The stale flag gates the
+done synchronizers' inputs and is named as their gate in the crossing entry.
+
+With both ports' headers in one shard, port 1 fell to 4.04 to 4.13 cycles a
+header. Dispatch passed its priority round robin over the two ports and
+learn, so a learn command could take the cycle in which that shard's next
+lookup was due, and the same-shard rule let no lookup use the cycle after.
+The ports now take turns, and a learn command waits for a cycle without a
+lookup request, going first once it has been passed over. It then takes the
+cycle that the same-shard rule closes to the busy shard.
+
+The first form of the new grant logic gave ``u_dispatch`` 4,947 cells
+against 4,375 before, because the key mux's port select waited on the learn
+term. With the port select taken from the port rule alone (``a8292a6``) it
+synthesizes to 4,355.
+
+.. list-table:: The new bench checks on the old and new RTL
+   :header-rows: 1
+
+   * - check (run)
+     - ``8b84e90``
+     - new RTL
+   * - request ended by a DR scan (mbist)
+     - ports open 9 cycles after the request ended, stored flows HIT,
+       status ``...08ff``
+     - ports closed through the clear, every flow MISS, status 0
+   * - request ended by ``tap_trst_n`` (mbist)
+     - ports open after 49 cycles, flows HIT
+     - passes
+   * - request ended by a TMS reset (mbist)
+     - ports open after 195 cycles, flows HIT
+     - passes
+   * - second request with credits held (mbist)
+     - done flags ``11111111`` while the block waits
+     - status 0 until the new test ends
+   * - one-shard phase (workload)
+     - port 1 at 4.078 cycles a header, run at 4.040, BENCH FAIL
+     - 4.000 on both ports, 500 inserts in 8,000 cycles
+
+The old RTL's mbist run stops at the bench's tenth error, in the first way,
+so the second and third ways and the stale-status test were run on private
+copies of the bench with the earlier parts left out.
+
+The power window
+----------------
+
+Both sign-off configurations now give ``[power]`` the window from the
+workload run's ``workload_start_ns`` to ``workload_end_ns``, its two
+full-rate phases, instead of the whole run with its reset, clearing sweep,
+register writes and fill.
+
+Shard s31
+---------
+
+The shard's RTL and flow are those of s30, but its folder was lost with the
+machine that built it, so s31 is ``make signoff`` of ``cb33c9a`` in a clean
+clone on a new machine, eight threads. The new machine's Yosys gives one
+more non-buffer cell (28,662 against 28,661, 31,308 cells in all in both),
+and the tree stage mirrors 14,722 cells against s30's 14,721, so s31 is a
+layout of its own and not a copy of s30.
+
+Every stage took longer than s30's on the earlier machine, the routes most.
+The shard's detailed route and its CI run overlapped for 28 minutes, and
+the ECO stage, which routes the whole shard again, ran alone.
+
+.. list-table:: Stage times, eight threads
+   :header-rows: 1
+
+   * - stage
+     - s30 (minutes)
+     - s31 (minutes)
+   * - synthesis to placement, scan
+     - 7
+     - 19
+   * - clock tree
+     - 4
+     - 9
+   * - global route
+     - 11
+     - 13
+   * - detailed route
+     - 31.5
+     - 79
+   * - ECO, with its route
+     - 36.5
+     - 101
+   * - VT
+     - 1
+     - 1.5
+   * - fix, with its route
+     - 28
+     - 62
+   * - final, GDS, views
+     - 3.5
+     - 7
+
+The flow's own readings along the way (SS setup and FF hold, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - setup
+     - hold
+   * - global route, repaired
+     - +20.9
+     - +9.9
+   * - detailed route, before the ECO repair
+     - -17.4
+     - -5.7
+   * - before the VT stage
+     - -29.9
+     - +8.2
+   * - after the VT stage
+     - +9.1
+     - +8.2
+   * - final
+     - +2.0
+     - +10.0
+
+The fix stage changed 32 nets in scan_shift, 129 in mbist and 2 in func,
+and routed 162 nets again with no violation.
+
+The ECO stage's own log (``8_eco.log``) was cut short at 20:56, when a
+second ``make`` of the same folder, started by mistake, opened it for
+writing and was stopped within a minute; the ECO session went on and its
+reports and database are whole.
+
+``signoff run --record`` of s31 took 1,902 s beside t32's first stages and
+gave **SIGNOFF PASS**, 28 checks passed:
+
+.. list-table:: Sign-off figures
+   :header-rows: 1
+
+   * - figure
+     - s30 (RTL of ``9fcfb5e``, whole workload run)
+     - s31 (``cb33c9a``, full-rate window)
+   * - setup at SS, hold at FF
+     - +1.1 ps, +9.8 ps
+     - +8.9 ps, +10.0 ps
+   * - worst slew at SS
+     - 315.7 ps
+     - 310.3 ps
+   * - clock slew at TT, port skew
+     - 54.4 ps, 23.2 ps
+     - 55.3 ps, 24.2 ps
+   * - power
+     - 86.06 mW
+     - 89.94 mW
+   * - IR drop VDD, VSS
+     - 0.483%, 0.444%
+     - 0.472%, 0.436%
+   * - wire
+     - 626,669 um
+     - 628,765 um
+
+Power rose by 4.5% with the window, which leaves out the reset, the clearing
+sweep, the register writes and the fill, and holds the one-shard phase, in
+which shard 0 takes every lookup. The IR drop fell a little all the same,
+at a worst point on the clock root's buffer (``clkbuf_0_clk``), so s31's
+own placement counts for more here than the 4.5%; s30's worst point was
+not read. The window was 5,747 to 13,243 ns of the run's 13,300.8 ns.
+
+Top t32
+-------
+
+t32 is the top's part of the same ``make signoff``, on s31's views. It was
+in its tree stage when this record was written. The shard's stages took 2.4
+times s30's on this machine; at that ratio t30's 3.4 hours of flow would
+take about eight, so the flow's run time is the first thing to mend.

@@ -21,40 +21,62 @@ draws it from the most advanced databases in `build/` (or those named in
 
 ## Status
 
-The shard is **SIGNOFF PASS** in run s30, built by `make signoff` in a
-clean clone with an empty `build/`: every stage from synthesis on, eight
-threads, then `signoff run --record` (28 checks passed, every mode). The
-same sign-off passed again in t30's `make signoff` of that folder (and in
-t31's folder, whose run had no copy of the locked limits beside it, so
-its lock check was not applicable), and `signoff run --release` of the
-shard, the first half of `make release`, is **SIGNOFF PASS** on it (29
-checks, the record's 23 figures compared).
+The RTL changed in this round, to mend three defects that directed tests
+at the ports found on `8b84e90` (record `runs/s31_t32_mbist_dispatch_power.rst`):
 
-The top is **not signed off**. Run t30, `make signoff` of `9fcfb5e` in
-the same clone from the top's floorplan on s30's views, is **SIGNOFF
-FAIL** in `signoff run --record` on clock slew alone: 28 checks passed,
-among them slack in every mode and corner (setup +6.1 ps at SS, hold +9.7
-ps at FF) and electrical (worst 295.6 ps against 320, so `b14db44` mends
-t27's two pins), and clocks failed with 34 clock pins over 60 ps at TT,
-all on one leaf of 40 flops whose wire set its edge (worst 99.6 ps at
-`u_dispatch.grant_key_q[167]_reg/CLK`), which the ECO's one-size resize of
-its buffer did not mend. The project's own checks on t30 with s30 pass:
-flat timing (setup +1.0 ps at SS, hold +9.1 ps at FF in func; the scan
-modes' hold +7.5 ps, read after the run), the flat
-clock check (insertion 536.8 ps against 595, skew 94.1 ps against 100),
-the scan shift simulation of all 36 chains, the scan-input proof, the
-targets, the four-state reset simulation and the gate-level MBIST
-simulation (80 macros in 3,202 core cycles). The tree stage now splits a
-leaf whose flops reach 60 ps at SS in an estimate that times the leaves'
-wire at M2 and M3's RC (`1feacac`, `2cdca49`, `12059f3`;
-`runs/t30_t31_leaf_slew.rst`); in run t31, the same build with that rule,
-it split the four leaves at 60 ps or more, and a probe of its global
-route's estimate reads no leaf at 60 ps at TT (worst 58.6 ps; t30: 121.9
-ps on the failing leaf), with setup -1.6 ps and hold +10.0 ps in the
-flow's reading and 5 extra congestion iterations. t31 was in its detailed route at this commit.
-RTL freeze is declared at commit `0bd70d5` (the specification, section
-RTL freeze); the one RTL change since is the Ethernet parser's packed
-later-beat store (`bb8efeb`).
+- A memory test request that ended before its test started (start bit
+  written 0, `tap_trst_n` or a TMS reset while the block waited to become
+  idle) left the table as it was. The block now waits until it is idle and
+  clears every table before the ports reopen (`d08535f`).
+- From a new request until the shards started, `MBIST_STATUS` showed the
+  done and fail flags of the test before. The done flags now read 0 from
+  the request until the requested test has started (`d08535f`).
+- With both ports' headers in one shard and inserts at any phase, port 1
+  took one header every 4.04 to 4.13 cycles. Dispatch now lets a learn
+  command give way to a lookup once and then go first, in the cycle that
+  the same-shard rule closes to that shard (`d08535f`, `a8292a6`).
+
+The testbench checks each case (`cb33c9a`): the mbist run ends three
+requests before the block is idle, one in each way, and makes a second
+request after a passing test, and the workload run now has a one-shard
+phase with inserts at random phases. Each check fails on `8b84e90` and
+passes on the new RTL. Sign-off now takes power and IR over the workload
+run's full-rate window (`workload_start_ns` to `workload_end_ns`) at both
+levels. The shard's RTL did not change, but its layout is rebuilt, since
+the build folders did not survive to this machine.
+
+The shard is **SIGNOFF PASS** in run s31, `make signoff` of `cb33c9a` in a
+clean clone with an empty `build/`, eight threads, with
+`signoff run --record` (28 checks passed, every mode): setup +8.9 ps at SS
+and hold +10.0 ps at FF, electrical (worst slew 310.3 ps against 320),
+clocks (55.3 ps of clock slew at TT, port skew 24.2 ps against 46.9), power
+89.9 mW over the workload's full-rate window (s30: 86.1 mW over the whole
+run), IR 0.472% VDD and 0.436% VSS against 0.6%, DRC (258 rules), LVS,
+mutants (29 of 30, 19 of 20), coverage (99.38% lines, 99.35% branches) and
+the rest. Its record is in `runs/signoff.csv`. **The top is not signed
+off at this commit.**
+
+The top's new RTL has been synthesized (38,769 cells, `a8292a6`) and is
+not yet laid out. Its flow, run t32, started on s31's views in the same
+`make signoff` and was in its tree stage at this commit. On this machine the shard's stages took about two and a half
+times as long as s30's (detailed route 79 minutes against 31.5, the ECO
+stage, which routes the whole shard again, 101 against 36.5), so t32 and
+its sign-off did not finish within this round. The top figures in the table
+below come from run t30 on the RTL before this round (`9fcfb5e`), whose
+RTL differs from the present one only in `fcl_mbist_ctrl`, `fcl_dispatch`
+and `fcl_top`; they show
+where the old layout stood and are not a result of the new RTL.
+
+The tree stage's leaf slew rule (`1feacac`, `2cdca49`, `12059f3`;
+`runs/t30_t31_leaf_slew.rst`) answers t30's clock slew failure below; run
+t31, t30's build with that rule, split the four leaves at 60 ps or more
+and read no leaf at 60 ps at TT in its global route's estimate (worst
+58.6 ps), but it did not reach sign-off, so t32 is the first run to carry
+the rule to the end. RTL freeze was declared at `0bd70d5`; the RTL changes
+since are the Ethernet parser's packed later-beat store (`bb8efeb`) and
+this round's three mends.
+
+Results of the last full build, on the RTL before this round:
 
 - Shard, run s30: `signoff run --record`: **SIGNOFF PASS**, 28 checks
   passed: slack (setup +1.1 ps at SS, hold +9.8 ps at FF, every mode),
@@ -107,16 +129,16 @@ What changed in the flow since t27 (records
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, shard | 0.937 ns at SS with 5% OCV | setup +1.1 ps at SS, hold +9.8 ps at FF, every mode, extracted | `signoff run --record`, s30 |
+| core clock, shard | 0.937 ns at SS with 5% OCV | setup +8.9 ps at SS, hold +10.0 ps at FF, every mode, extracted | `signoff run --record`, s31 |
 | core clock, top | 0.937 ns at SS with 5% OCV | +6.1 ps setup at SS, +9.7 ps hold at FF, every mode, extracted, with s30's derated views | `signoff run --record`, t30 |
 | flat timing | both netlists, each shard copy's SPEF, every mode | func: setup +1.0 ps at SS, hold +9.1 ps at FF, every driver annotated (t27 with s28: -8.2 ps, +9.8 ps); scan_shift and scan_capture: setup +1,543.7 ps at SS, hold +7.5 ps at FF; mbist as func | `make flat-sta`, t30 with s30 |
 | capacity | 8,192 flows | 8,192 slots; first FAILED insert at 70.4% fill (mean of 8 seeds, worst 66.6%), so about 5,770 flows; with any sequence of moves the block stops at 85.1% (100 seeds). **Miss** | `make fill`, `make fill-limits` |
-| header interval | at most 4.0 cycles a port | 4.0 | bench `workload` |
-| insert interval | at most 16.0 cycles | 16.0 | bench `workload` |
+| header interval | at most 4.0 cycles a port | 4.0 on each port, in the one-shard phase and in the mixed phase (8b84e90: 4.040, port 1) | bench `workload` of `cb33c9a` |
+| insert interval | at most 16.0 cycles | 16.0 (500 inserts at random phases in 8,000 cycles); 17.2 in a probe with the inserts also in the busy shard at 60% fill, not in the bench (open items) | bench `workload` of `cb33c9a` |
 | latency | at most 15 cycles | 14 | bench `latency` |
 | MBIST, all 80 macros | within 20,000 core cycles | 3,261 in the RTL bench; 3,202 in the gate-level MBIST simulation of the final netlists (t30 with s30) | bench `mbist`, `make mbist-sim` |
 | cells, shard | planned about 24,000, locked ceiling 48,000 | 31,308 at synthesis (28,661 without buffers and ties); 38,769 placed in the final database (s30) (fillers, decaps and taps aside) | `signoff run`, s28 |
-| cells, top | planned about 18,000, locked ceiling 36,000 | 38,584 at synthesis, 35,344 without buffers; 47,256 placed (t30). **Over the ceiling** | `signoff run`, t30 |
+| cells, top | planned about 18,000, locked ceiling 36,000 | 38,769 at synthesis, 35,521 without buffers (`a8292a6`); 47,256 placed in t30 on the RTL before this round. **Over the ceiling** | synthesis of `a8292a6`; `signoff run`, t30 |
 | SLVT share | at most 32% at each level | shard 5.6% (s30), top 5.7% (t30) | target check |
 | shard utilization | 52% routed | 52.4% | `signoff run`, s30 |
 | top aspect | about 1.4:1 | 1.388:1 (735.9 x 530.3 um) | target check, t30 |
@@ -124,26 +146,47 @@ What changed in the flow since t27 (records
 | insertion delay | 595 ps flat; shares of 320 ps to a shard pin and 225 ps inside (330 and 210 until the clean rebuild, the specification's Clocking section) | flat 536.8 ps over 61,122 flops; the AXI4-Lite tree 593.9 ps (limit 714); shard pins 276.0 to 283.0 ps at SS; inside the shard 222.7 ps mean from its root (s28, whose tree s30 repeats) | `make clock-check`, t30 with s30; s28's final report |
 | skew | 100 ps flat; a share of 65 ps inside a shard (50 until the clean rebuild) | flat 94.1 ps (442.7 to 536.8 ps), 5.9 ps within the limit (t27 with s28: 79.9 ps); the top's own flops 442.7 to 508.0 ps, the shard copies' 468.7 to 536.8 ps; 61.1 to 61.2 ps in each shard copy | `make clock-check`, t30 with s30 |
 | scan | 4 chains a level, within 2%, lockups | shard 4 x 1,640/1,641 (0.06%); top 2,220/2,220/2,220/2,221 (0.05%) with 2 lockup latches; the shift simulation passes the shard's 4 chains (s30) and all 36 of the top (t30) | target check, scan shift |
-| IR drop | 0.6% shard, 1.8% top | shard 0.483% VDD, 0.444% VSS (s30); top 1.036% VDD, 1.017% VSS (t30) | `signoff run`, s30, t30 |
-| DRC, LVS, antennas | clean | shard (s30) and top (t30, merged GDS) DRC (258 rules) and LVS clean, no routing short (the kit has no antenna rules) | `signoff run`, s30, t30 |
-| coverage | 90% of lines and branches | 99.38% lines, 99.35% branches of the shard's run; 99.54% lines, 96.89% branches of the top's bench | `signoff run`, s30; the bench's own run of `30370a4` |
-| mutants | 26 of 30 and 14 of 20 | shard 29 of 30 and 19 of 20 (s30); top 28 of 30 and 18 of 20 (t30), the survivors reasoned equivalent in `doc/test_plan.rst` | `signoff run`, s30, t30 |
+| IR drop | 0.6% shard, 1.8% top | shard 0.472% VDD, 0.436% VSS at 89.9 mW, the workload's full-rate window (s31); top 1.036% VDD, 1.017% VSS at 723.1 mW over the whole workload run (t30, before the window) | `signoff run`, s31, t30 |
+| DRC, LVS, antennas | clean | shard (s31) and top (t30, merged GDS) DRC (258 rules) and LVS clean, no routing short (the kit has no antenna rules) | `signoff run`, s31, t30 |
+| coverage | 90% of lines and branches | 99.38% lines, 99.35% branches of the shard's run (s31); 99.54% lines, 96.77% branches of the top's bench (`cb33c9a`) | `signoff run`, s31; `signoff run --only coverage` of `cb33c9a` |
+| mutants | 26 of 30 and 14 of 20 | shard 29 of 30 and 19 of 20 (s31); top 29 of 30 and 18 of 20 (`cb33c9a`, CI); the survivors reasoned equivalent in `doc/test_plan.rst` | `signoff run`, s31; CI of `cb33c9a` |
 
-The shard's figures come from run s30 and the top's from run t30 where the
-row names it (sources named above; the records are in `runs/`); the bench
-figures from the bench runs of `30370a4` and from CI. CI's run on a clean
-clone of `305abec` passed (10 passed, 0 failed, 1,044 s, empty HOME, beside
-t31's ECO stage); the commit after it changes only this line.
+Each row names its run (the records are in `runs/`): s31 for the shard
+where named and s30 where s31's figure was not read, t30 for the top on the
+RTL before this round, and the bench of `cb33c9a` for the bench figures.
+CI's run on a clean clone of `cb33c9a` passed (10 passed, 0 failed, 1,681
+s, empty HOME, at lowered priority beside s31's detailed route); the
+commits after it change documents, run records and `runs/signoff.csv`
+only.
 
 ### Open items
 
-- The top is not signed off: t30 is SIGNOFF FAIL on clock slew at TT on
-  one leaf (row `fcl_top:clocks:slew/*/TT`). t31 carries the tree stage's
-  leaf slew rule and was in its detailed route at this commit; its
-  folder's `signoff/pending` leaves the row out, so that its sign-off
-  judges the mend. The ECO's clock-slew rule still resizes a leaf's
-  driver by one size a run, which does not mend a leaf whose wire sets
-  its edge; it is unchanged, since a change would rerun the shard's ECO.
+- The top is not signed off, and its new RTL is not laid out. Run t32,
+  `make signoff` with `--record` from the top's synthesis on s31's views,
+  is the next work; it is the first run to carry the tree stage's leaf
+  slew rule to sign-off. t30's clock slew failure (row removed from
+  `signoff/pending`, since no run of the present RTL has failed it) will
+  be judged there. The ECO's clock-slew rule still resizes a leaf's driver
+  by one size a run, which does not mend a leaf whose wire sets its edge;
+  it is unchanged, since a change would rerun the shard's ECO.
+- On this machine a full build takes too long to finish in one run: the
+  shard's detailed route took 79 minutes and its ECO stage, which routes
+  the whole shard a second time, 101, so the shard took 4.9 hours to its
+  views where s30 took two, and the top took 3.4 hours in t30 on the earlier
+  machine before its 74-minute sign-off. An ECO route that keeps the
+  wires that the ECO did not touch is not tried.
+- With every header in one shard and the inserts going to that same
+  shard while it walks (about 60% full), a probe of the bench took 466 of
+  500 inserts in 8,000 cycles, one every 17.2 cycles (17.5 on `8b84e90`),
+  while both ports held 4.0 cycles a header. The shard's learn engine has
+  only the cycles that lookups leave it, half of them under this load.
+  The bench's workload sends its one-shard phase's inserts to any shard,
+  as the requirement's case has it, and meets 16.0; the probe's case is
+  not in the bench.
+- The done flags are hidden from the core's request, a few core cycles
+  after the start bit's Update-DR. No TAP sequence can capture
+  `MBIST_STATUS` sooner, since an IR scan comes first, so no port shows
+  the difference.
 - The flat skew, 94.1 ps against 100 on t30 with s30 (79.9 ps on t27),
   leaves 5.9 ps: the top's own flops now start at 442.7 ps, 26 ps before
   the shard copies' earliest flop (468.7 ps). In the flow's own clock
@@ -163,7 +206,9 @@ t31's ECO stage); the commit after it changes only this line.
 - Release 1.0 is not made: it needs the top signed off by `make signoff`
   with `--record`, and then `make release` (`signoff run --release` on
   both levels, which compares its figures with that record). The shard's
-  half has run and passes on s30.
+  half passed on s30 and is not yet run on s31.
+- The hand-off and `doc/integration_figures.rst` are from s30 and t30,
+  on the RTL before this round, and are made again once t32 is signed off.
 - The hand-off's slack step is bounded by the arrival offset between the
   written SDC's one reference register and the one sign-off takes at each
   corner (`cf06f1a`). `make handoff` on s30 and t30 builds and reads
