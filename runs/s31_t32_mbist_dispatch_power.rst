@@ -3,8 +3,9 @@ MBIST request end, stale status, one-shard dispatch and the power window
 
 Three RTL defects were found by directed tests at the block's ports on
 ``8b84e90``, and sign-off took power over the whole workload run. This round
-mends all four and lays both levels out again: s31 is the shard, t32 the
-top, both from ``make signoff`` in a clean clone on a new machine.
+mends all four and starts both levels' layouts again in one ``make
+signoff`` in a clean clone on a new machine: s31, the shard, is signed off,
+and t32, the top, had reached its tree stage when this record was written.
 
 The defects
 -----------
