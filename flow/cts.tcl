@@ -541,6 +541,21 @@ estimate_parasitics -placement
 # Dummy loads are left out because the builder finds no physical master for
 # them on this kit (CTS-0118) and stops.
 set cts_nets [expr {[llength $tree_nets] ? [list -clk_nets $tree_nets] : {}}]
+# The builder gives the root net of each tree it builds a rule of twice the
+# spacing. At the top, the global router counts such nets at 200 to 209
+# tracks on gcell edges whose capacity is 14 to 22: in run t32 the first
+# route needed 50 extra rounds and dropped the rule from the column 3
+# region's root net, and the incremental route after the repair stopped on
+# that net's pin tile at (681.2, 263.9) um (GRT-0232, 202 against 18), as
+# t29's had at the same tile. On t32's tree database, a first route without
+# extra rounds read 171 gcell edges over by more than 60 tracks and 51,784
+# of overflow in all, each of those 171 edges crossed by one of the 30 nets
+# that the builder gave a rule; with the rules taken off, no edge over by
+# 60 and 20,644 in all. The top's trees (at the levels that place shards)
+# therefore take no rule. The shard's command is unchanged.
+if {[info exists shard_clock_segment]} {
+  lappend cts_nets -apply_ndr none
+}
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -dont_use_dummy_load {*}$cts_nets
