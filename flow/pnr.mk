@@ -101,6 +101,12 @@ ECO_LEVELS ?= fcl_shard fcl_top
 # swaps, left none over 320 ps (t19v).
 ECO2_LEVELS ?=
 ECO_STAGE_OUT := $(if $(filter $(LEVEL),$(ECO2_LEVELS)),8_eco2,$(if $(filter $(LEVEL),$(ECO_LEVELS)),8_eco,8_route))
+# Levels in PORTS_LEVELS move the gates of named output ports' cones that
+# the placer left far from their loads, on the detailed route and ahead of
+# the ECO, which routes the nets that this changes (flow/ports.tcl; run t33,
+# the top's ready outputs).
+PORTS_LEVELS ?= fcl_top
+ECO_INPUT_STAGE := $(if $(filter $(LEVEL),$(PORTS_LEVELS)),8_ports,8_route)
 # Levels in FIX_LEVELS take the fix stage on that route, with the VT
 # stage's flavours: the last hold repair in each sign-off mode on the
 # route's extraction, with setup, slew and capacitance in the modes that
@@ -119,11 +125,20 @@ eco2: $(BUILD)/8_eco2.odb
 # Both rounds run the same scripts
 ECO_SCRIPTS := flow/eco.tcl flow/eco_route.tcl flow/eco_hold.tcl flow/nets.tcl flow/clock.tcl
 
-$(STAMP_DIR)/8_eco.sha256: $(BUILD)/8_route.odb $(SDC_FILES) $(ECO_SCRIPTS) $(PNR_COMMON) $(LEVEL_VIEWS) FORCE
+$(STAMP_DIR)/8_eco.sha256: $(BUILD)/$(ECO_INPUT_STAGE).odb $(SDC_FILES) $(ECO_SCRIPTS) $(PNR_COMMON) $(LEVEL_VIEWS) FORCE
 	$(write_stamp)
 
 $(BUILD)/8_eco.odb: $(STAMP_DIR)/8_eco.sha256
-	$(OPENROAD_RUN) -log $(BUILD)/logs/8_eco.log flow/eco.tcl
+	ECO_INPUT=$(ECO_INPUT_STAGE) $(OPENROAD_RUN) -log $(BUILD)/logs/8_eco.log flow/eco.tcl
+
+.PHONY: ports
+ports: $(BUILD)/8_ports.odb
+
+$(STAMP_DIR)/8_ports.sha256: $(BUILD)/8_route.odb $(SDC_FILES) flow/ports.tcl flow/nets.tcl flow/clock.tcl $(PNR_COMMON) $(LEVEL_VIEWS) FORCE
+	$(write_stamp)
+
+$(BUILD)/8_ports.odb: $(STAMP_DIR)/8_ports.sha256
+	$(OPENROAD_RUN) -log $(BUILD)/logs/8_ports.log flow/ports.tcl
 
 $(STAMP_DIR)/8_eco2.sha256: $(BUILD)/8_eco.odb $(SDC_FILES) $(ECO_SCRIPTS) $(PNR_COMMON) $(LEVEL_VIEWS) FORCE
 	$(write_stamp)
