@@ -870,12 +870,23 @@ commit.
      - not read
    * - t32
      - top
-     - the same ``make signoff`` of ``cb33c9a`` (the top's RTL of ``a8292a6``), from synthesis on s31's views, eight threads
-     - in its tree stage when this table was written
+     - the same ``make signoff`` of ``cb33c9a`` (the top's RTL of ``a8292a6``), from synthesis on s31's views, eight threads; from the global route stage on, ``make LEVEL=fcl_top`` in the same clone at twelve threads
+     - ``7_groute`` failed: GRT-0232 in the incremental route after the timing repair, one gcell at (681.15, 263.91) um with 202 tracks against 18, at a pin of the column 3 region tree's root net, after 50 extra congestion rounds in the first route; the tree builder's spacing rule found as the cause (``c483eff``)
+     - -162.8 (global route, before repair)
+     - -55.2
+     - -75.1 SS
+     - GRT-0232
+     - not run
      - not read
      - not read
-     - not read
-     - not read
+   * - t33
+     - top
+     - ``c483eff`` (the top's trees without the builder's spacing rule) from t32's scan database, twelve threads; from the ECO on, ``e9a214e`` (the 8_ports stage)
+     - ``7_groute`` with no overflow (two extra rounds); setup at its repair's end -75.1 ps, all of it on the ready ports behind the ``ports_open`` gate placed 300 um from them, which 8_ports moves; later stages in the record
+     - -75.1 (global route, repaired)
+     - -2.1
+     - +9.4 FF
+     - 0
      - not read
      - not read
      - not read

@@ -189,7 +189,94 @@ not read. The window was 5,747 to 13,243 ns of the run's 13,300.8 ns.
 Top t32
 -------
 
-t32 is the top's part of the same ``make signoff``, on s31's views. It was
-in its tree stage when this record was written. The shard's stages took 2.4
-times s30's on this machine; at that ratio t30's 3.4 hours of flow would
-take about eight, so the flow's run time is the first thing to mend.
+t32 is the top's part of the same ``make signoff``, on s31's views. The
+stages up to the tree stage ran there at eight threads (floorplan to scan
+24 minutes, tree stage 28, beside s31's sign-off run). The make was stopped
+at the session's end in the global route stage, and in the next session the
+top's flow was started again from that stage at twelve threads, alone on
+the machine (``make LEVEL=fcl_top THREADS=12 final gds views`` in the same
+clone; the stamps kept every stage before it).
+
+Its global route stage took 124 minutes and ended without a database:
+
+- The first route needed all 50 extra congestion rounds (30.5 minutes,
+  t30: 5) and dropped the tree builder's spacing rule from
+  ``clknet_0_clock_region_column3_net17625``, the root net of the column 3
+  region's tree (GRT-0273), to end with no overflow.
+- Setup at SS before repair was -162.8 ps (TNS -55.2 ns; t30 -106.6 ps,
+  TNS -18.1 ns), hold -75.1 ps at SS and -36.4 ps at FF.
+- The slew repair put 142 buffers on 89 nets, and the incremental route
+  after it took about 75 minutes. The incremental route after the timing
+  repair then stopped with GRT-0232 on one gcell at (681.15, 263.91) um,
+  202 tracks used against 18, by ``_04045_``, ``_07672_`` and that root
+  net, at the pin of the region tree's buffer
+  ``clkbuf_1_1_0_clock_region_column3_net17625``. t29 had stopped on the
+  same gcell.
+
+A probe of t32's tree database (a first route with no extra rounds, the
+stage's layer adjustments, two threads) read 1,432 gcell edges over their
+capacity and 51,784 tracks of overflow in all. 171 edges were over by
+more than 60 tracks, each with 200 to 209 tracks used against a capacity
+of 14 to 22, and every one of them is crossed by one of the 30 nets to
+which the tree builder had given its spacing rule (``CTS_NDR_0`` to
+``CTS_NDR_9``: the region trees' root nets and nets of the AXI4-Lite and
+TAP trees). With those rules taken off, the same route read 1,227 edges
+over, 20,644 in all, and none over by more than 60 (the most was 60); with only the column 3
+root's rule taken off, 13 of the 171 edges were gone and the rest stayed.
+Of the 20,644 left, 96% is horizontal overflow in the spine, y 240 to 280
+um and x 300 to 700 um, where the request buses run to the shard pairs.
+So the rule, not the placement, made the 200-track gcells. The probe is
+``runs/probes/tree_rule_congestion.tcl``; t32's tree database was replaced
+by t33's, on which (no rules) it reads 1,227 edges over and 20,645 tracks. ``c483eff`` builds the top's trees with
+``-apply_ndr none``; the shard's command is unchanged.
+
+The changed tree stage file reruns the shard's tree stage too. At eight
+threads, with the same command, it gave a database that differs from
+s31's in one flop's orientation (``u_pending.entry[1346]_reg``, FN against
+N), so the tree stage does not repeat exactly on this machine even at one
+thread count. s31's tree database was put back, so that the shard's later
+stages, its views and its sign-off stand as s31's; the database of the
+rerun is kept outside the build folder.
+
+Top t33
+-------
+
+t33 is the top's flow of ``c483eff`` from t32's scan database (the stages
+before the tree stage are t32's), at twelve threads.
+
+.. list-table:: t33's stages, twelve threads
+   :header-rows: 1
+
+   * - stage
+     - minutes
+     - reading at SS (setup) and FF (hold)
+   * - tree stage
+     - 24
+     - setup -126.1 ps (TNS -36.0 ns), hold +9.1 ps, as t32's tree stage
+   * - global route
+     - 14 (first route 1, two extra rounds, no overflow)
+     - before repair: setup -161.3 ps (TNS -65.4 ns), hold -74.6 ps at SS;
+       after: setup -75.1 ps (TNS -2.1 ns), hold +13.3 ps at SS and +9.4 ps
+       at FF
+
+Every path at the global route stage's worst slack runs from the core reset
+synchronizer's second flop (``u_core_reset_sync.stage2_q_reg``, at (87.0,
+266.8) um) to ``lrn_ready`` (-75.1 ps), ``ing0_tready`` (-69.7 ps) and
+``ing1_tready``. ``ports_open`` (``core_rst_n & table_ready_q &
+~mbist_close``) synthesized to one OR4 that the placer set at (309.6,
+263.5) um, beside ``table_ready_q`` and ``fcl_mbist_ctrl``'s flops, while
+its only loads are the three ready gates at x 8.7 to 19.7 um on the west
+edge. The reset path therefore ran 220 um east through three buffers and
+300 um back through seven. No repair moves a gate, and the detour was there
+before the repair as well, so ``e9a214e`` adds a stage to the top, 8_ports,
+between the detailed route and the ECO: for the ready ports, it moves a
+gate that lies more than 100 um from the gates it drives through buffers
+to those gates, removes the buffers between, takes an input that it
+reached through buffers from the net ahead of them, and clears the wires
+of the nets that change; the ECO, which routes every signal net again,
+repairs and routes them. On t33's global route database it moved that OR4
+alone (seven buffers removed, the reset input taken from the
+synchronizer's gate), and with the slew repair alone the placement
+estimate at the three ports went from -145.6, -138.4 and -141.6 ps to
++12.5, +36.1 and -26.8 ps. t33's make was stopped when its route ended and
+its ECO began, and started again on ``e9a214e``.

@@ -56,22 +56,31 @@ mutants (29 of 30, 19 of 20), coverage (99.38% lines, 99.35% branches) and
 the rest. Its record is in `runs/signoff.csv`. **The top is not signed
 off at this commit.**
 
-The top's new RTL has been synthesized (38,769 cells, `a8292a6`) and is
-not yet laid out. Its flow, run t32, started on s31's views in the same
-`make signoff` and was in its tree stage at this commit. On this machine the shard's stages took about two and a half
-times as long as s30's (detailed route 79 minutes against 31.5, the ECO
-stage, which routes the whole shard again, 101 against 36.5), so t32 and
-its sign-off did not finish within this round. The top figures in the table
-below come from run t30 on the RTL before this round (`9fcfb5e`), whose
-RTL differs from the present one only in `fcl_mbist_ctrl`, `fcl_dispatch`
-and `fcl_top`; they show
-where the old layout stood and are not a result of the new RTL.
+The top's new RTL has been synthesized (38,769 cells, `a8292a6`) and its
+layout is under way; it is not signed off. Run t32, its part of the same
+`make signoff`, stopped in its global route stage (GRT-0232 on one gcell,
+202 tracks used against 18, after 50 extra congestion rounds): the tree
+builder's spacing rule on the trees' root nets made the global router count
+about 200 tracks on each gcell edge those nets cross. The top's trees now
+take no such rule (`c483eff`), and run t33, the same build from t32's scan
+database at twelve threads, routed globally with two extra rounds and no
+overflow. Its setup at SS after the global route's repair was -75.1 ps, all
+on the paths from the core reset synchronizer to `lrn_ready`, `ing0_tready`
+and `ing1_tready`, through the `ports_open` gate that the placer had set
+300 um from its only loads at those ports; a new top stage, 8_ports,
+moves such a gate to its loads ahead of the ECO (`e9a214e`). t33's detailed
+route ended with no violation in 28.5 minutes, and its ECO stage was under
+way at this commit (record `runs/s31_t32_mbist_dispatch_power.rst`). The
+top figures in the table below come from run t30 on the RTL before this
+round (`9fcfb5e`), whose RTL differs from the present one only in
+`fcl_mbist_ctrl`, `fcl_dispatch` and `fcl_top`; they show where the old
+layout stood and are not a result of the new RTL.
 
 The tree stage's leaf slew rule (`1feacac`, `2cdca49`, `12059f3`;
 `runs/t30_t31_leaf_slew.rst`) answers t30's clock slew failure below; run
 t31, t30's build with that rule, split the four leaves at 60 ps or more
 and read no leaf at 60 ps at TT in its global route's estimate (worst
-58.6 ps), but it did not reach sign-off, so t32 is the first run to carry
+58.6 ps), but it did not reach sign-off, so t33 is the first run to carry
 the rule to the end. RTL freeze was declared at `0bd70d5`; the RTL changes
 since are the Ethernet parser's packed later-beat store (`bb8efeb`) and
 this round's three mends.
@@ -281,7 +290,7 @@ needs Debian's `rumur`.
 | `make release` | `signoff run --release` on both levels as `make signoff` left them, each in its own folder; the release compares its figures with `runs/signoff.csv`, so the recorded run comes first |
 | `make bench` | the testbench on the RTL through `signoff`, both levels |
 | `make LEVEL=fcl_shard final gds abstract` | the shard through routing, the ECO stage and the VT stage to its final database, GDS and views (`place`, `cts`, `groute`, `route`, `eco`, `eco2`, `vt` stop earlier; `ECO_LEVELS` names the levels that take the ECO stage and `ECO2_LEVELS`, empty by default, those that take a second round of it, `8_eco2`, on the first one's route; every level takes the VT stage) |
-| `make LEVEL=fcl_top final gds views` | the top on the shard's final views, with the shard's GDS merged; its ECO stage first runs `flow/eco_hold.tcl` for the hold of the port paths in the scan modes, and every level's ECO runs its second repair and detailed route in a session of its own (`flow/eco_route.tcl`) |
+| `make LEVEL=fcl_top final gds views` | the top on the shard's final views, with the shard's GDS merged; between its detailed route and its ECO, `flow/ports.tcl` (8_ports, `PORTS_LEVELS`) moves a gate of the ready ports' cones that lies far from the gates it drives; its ECO stage first runs `flow/eco_hold.tcl` for the hold of the port paths in the scan modes, and every level's ECO runs its second repair and detailed route in a session of its own (`flow/eco_route.tcl`) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, the four modes' SDC, scan chain and TAP descriptions and a manifest of both levels in `build/handoff`, each view opened once by a tool that reads it (`doc/handoff.rst`) |
 | `make integration-figures` | the run-dependent figures of the integration notes (`doc/integration_figures.rst`) from `build/handoff` and `build/flat`, with the runs and commit in `INTEGRATION_ARGS` |
 | `make LEVEL=... check-targets scan-input-check`, `make flat-sta clock-check reset-sim mbist-sim` | the project's own checks of the final levels, each with a `-bad` case that must fail |
