@@ -258,6 +258,22 @@ before the tree stage are t32's), at twelve threads.
      - before repair: setup -161.3 ps (TNS -65.4 ns), hold -74.6 ps at SS;
        after: setup -75.1 ps (TNS -2.1 ns), hold +13.3 ps at SS and +9.4 ps
        at FF
+   * - detailed route
+     - 32 (the router 28.5), no violation
+     - not read
+   * - 8_ports (``e9a214e``)
+     - 1
+     - one OR4 moved, seven buffers removed (below)
+   * - ECO, with its route
+     - 50, no violation
+     - on the route's extraction: setup -36.3 ps (the six nets that 8_ports
+       changed carry no wire there), hold -2.0 ps; on the new guides before
+       its second repair -317.5 ps (TNS -251.6 ns), after it -13.9 ps (one
+       endpoint), hold +17.9 ps at SS and +10.1 ps at FF
+   * - VT
+     - 3
+     - before: setup -22.3 ps (TNS -145.8 ps), hold -1.4 ps; 136 cells to
+       SLVT, one to RVT; after: setup +5.3 ps, hold +1.0 ps
 
 Every path at the global route stage's worst slack runs from the core reset
 synchronizer's second flop (``u_core_reset_sync.stage2_q_reg``, at (87.0,
@@ -279,4 +295,19 @@ alone (seven buffers removed, the reset input taken from the
 synchronizer's gate), and with the slew repair alone the placement
 estimate at the three ports went from -145.6, -138.4 and -141.6 ps to
 +12.5, +36.1 and -26.8 ps. t33's make was stopped when its route ended and
-its ECO began, and started again on ``e9a214e``.
+its ECO began, and started again on ``e9a214e``; 8_ports then moved the same
+OR4 in t33's routed database. The ECO also put 175 hold buffers on port
+paths in scan_capture (100 nets cut), resized one clock buffer for clock
+slew and buffered nine nets slowed by their wire. On the ECO's database
+with the VT stage's extraction (before its swaps; probe
+``runs/probes/ready_ports_sta.tcl``), setup at SS was +84.7 ps at
+``ing0_tready``, +95.6 ps at ``ing1_tready`` and +50.1 ps at ``lrn_ready``,
+whose worst path now starts at ``u_mbist_ctrl.request_q_reg`` and reaches
+the moved OR4, now an OR4x2, through three repeaters. The opening comment
+of ``flow/ports.tcl`` says that the paths without the detour have about
+100 ps to spare, an estimate written before this reading; it is left as
+it is, since any change to the file reruns the top from 8_ports.
+
+At twelve threads on this machine the top's stages took less than t30's
+at eight on the earlier one (detailed route 32 minutes against 47, the ECO
+50 against 70), where the shard's had taken 2.4 times s30's at eight.

@@ -69,8 +69,9 @@ on the paths from the core reset synchronizer to `lrn_ready`, `ing0_tready`
 and `ing1_tready`, through the `ports_open` gate that the placer had set
 300 um from its only loads at those ports; a new top stage, 8_ports,
 moves such a gate to its loads ahead of the ECO (`e9a214e`). t33's detailed
-route ended with no violation in 28.5 minutes, and its ECO stage was under
-way at this commit (record `runs/s31_t32_mbist_dispatch_power.rst`). The
+route ended with no violation in 28.5 minutes, its ECO and VT stages
+brought setup to +5.3 ps at SS in the flow's reading, and it was in its fix
+stage at this commit (record `runs/s31_t32_mbist_dispatch_power.rst`). The
 top figures in the table below come from run t30 on the RTL before this
 round (`9fcfb5e`), whose RTL differs from the present one only in
 `fcl_mbist_ctrl`, `fcl_dispatch` and `fcl_top`; they show where the old
@@ -170,19 +171,42 @@ only.
 
 ### Open items
 
-- The top is not signed off, and its new RTL is not laid out. Run t32,
-  `make signoff` with `--record` from the top's synthesis on s31's views,
-  is the next work; it is the first run to carry the tree stage's leaf
-  slew rule to sign-off. t30's clock slew failure (row removed from
-  `signoff/pending`, since no run of the present RTL has failed it) will
-  be judged there. The ECO's clock-slew rule still resizes a leaf's driver
-  by one size a run, which does not mend a leaf whose wire sets its edge;
-  it is unchanged, since a change would rerun the shard's ECO.
-- On this machine a full build takes too long to finish in one run: the
-  shard's detailed route took 79 minutes and its ECO stage, which routes
-  the whole shard a second time, 101, so the shard took 4.9 hours to its
-  views where s30 took two, and the top took 3.4 hours in t30 on the earlier
-  machine before its 74-minute sign-off. An ECO route that keeps the
+- The top is not signed off. Run t33 (`c483eff`, from its ECO on
+  `e9a214e`) had passed its ECO and VT stages (setup +5.3 ps at SS, hold
+  +1.0 ps at FF in the flow's reading, no routing violation) and was in
+  its fix stage at this commit; its final stage, views, `signoff run
+  --record` and the project's own checks follow from its stage databases.
+  It is the first run to carry the tree stage's leaf slew rule to
+  sign-off. t30's clock slew failure (row removed from `signoff/pending`,
+  since no run of the present RTL has failed it) will be judged there. The
+  ECO's clock-slew rule still resizes a leaf's driver by one size a run,
+  which does not mend a leaf whose wire sets its edge; it is unchanged,
+  since a change would rerun the shard's ECO.
+- 8_ports (`flow/ports.tcl`) examines only the three ready ports that it
+  names, and moves a gate only when the gates it drives lie within 50 um
+  of each other. On t33, after the ECO, a probe with the VT stage's
+  extraction read setup at SS of +84.7, +95.6 and +50.1 ps at
+  `ing0_tready`, `ing1_tready` and `lrn_ready` (at the global route
+  stage, -69.7 ps at `ing0_tready` and -75.1 ps at `lrn_ready`); sign-off's
+  own figures come with t33's sign-off.
+  The stage's opening comment gives the paths without the detour about
+  100 ps to spare, an estimate that this reading does not bear out at
+  `lrn_ready`; it stays until the file next changes, since a change reruns
+  the top from 8_ports. A wirelength-driven placement sets a gate at the
+  median of its nets, which can leave other output cones with the same
+  detour; no check looks for them.
+- The tree stage does not repeat exactly at one thread count on this
+  machine: rerun with its command unchanged (for `c483eff`, which changes
+  only the top's), the shard's tree stage set one flop in the other
+  orientation. s31's tree database was put back so that s31's later stages
+  and sign-off stand. t32 and t33 ran at twelve threads from the global
+  route and tree stages on, their earlier stages at eight (`make signoff`'s
+  `SIGNOFF_THREADS` stays eight).
+- On this machine the shard took 4.9 hours to its views at eight threads
+  (detailed route 79 minutes, the ECO stage, which routes the whole shard
+  a second time, 101), where s30 took two on the earlier machine. The top
+  at twelve threads routed in 32 minutes and took 50 for its ECO (t30 at
+  eight on the earlier machine: 47 and 70). An ECO route that keeps the
   wires that the ECO did not touch is not tried.
 - With every header in one shard and the inserts going to that same
   shard while it walks (about 60% full), a probe of the bench took 466 of
@@ -217,7 +241,7 @@ only.
   both levels, which compares its figures with that record). The shard's
   half passed on s30 and is not yet run on s31.
 - The hand-off and `doc/integration_figures.rst` are from s30 and t30,
-  on the RTL before this round, and are made again once t32 is signed off.
+  on the RTL before this round, and are made again once t33 is signed off.
 - The hand-off's slack step is bounded by the arrival offset between the
   written SDC's one reference register and the one sign-off takes at each
   corner (`cf06f1a`). `make handoff` on s30 and t30 builds and reads
