@@ -882,7 +882,7 @@ commit.
    * - t33
      - top
      - ``c483eff`` (the top's trees without the builder's spacing rule) from t32's scan database, twelve threads; from the ECO on, ``e9a214e`` (the 8_ports stage)
-     - ``7_groute`` with no overflow (two extra rounds); setup at its repair's end -75.1 ps, all of it on the ready ports behind the ``ports_open`` gate placed 300 um from them, which 8_ports moves; later stages in the record
+     - ``7_groute`` with no overflow (two extra rounds); setup at its repair's end -75.1 ps, all of it on the ready ports behind the ``ports_open`` gate placed 300 um from them, which 8_ports moves; detailed route and ECO with no violation, VT stage setup +5.3 ps at SS; in its fix stage's route when this table was written
      - -75.1 (global route, repaired)
      - -2.1
      - +9.4 FF

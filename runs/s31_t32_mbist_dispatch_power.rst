@@ -274,6 +274,11 @@ before the tree stage are t32's), at twelve threads.
      - 3
      - before: setup -22.3 ps (TNS -145.8 ps), hold -1.4 ps; 136 cells to
        SLVT, one to RVT; after: setup +5.3 ps, hold +1.0 ps
+   * - fix, mode sessions
+     - 14
+     - scan_shift 71 new cells, scan_capture 25, mbist 13, func 9; after
+       them every mode reads hold +10.0 ps at FF, and setup +5.3 ps at SS
+       in func and mbist; 214 nets to route again
 
 Every path at the global route stage's worst slack runs from the core reset
 synchronizer's second flop (``u_core_reset_sync.stage2_q_reg``, at (87.0,
@@ -307,6 +312,9 @@ the moved OR4, now an OR4x2, through three repeaters. The opening comment
 of ``flow/ports.tcl`` says that the paths without the detour have about
 100 ps to spare, an estimate written before this reading; it is left as
 it is, since any change to the file reruns the top from 8_ports.
+
+The fix stage's route, the final stage, the views and t33's sign-off were
+running when this record was written.
 
 At twelve threads on this machine the top's stages took less than t30's
 at eight on the earlier one (detailed route 32 minutes against 47, the ECO

@@ -164,10 +164,10 @@ What changed in the flow since t27 (records
 Each row names its run (the records are in `runs/`): s31 for the shard
 where named and s30 where s31's figure was not read, t30 for the top on the
 RTL before this round, and the bench of `cb33c9a` for the bench figures.
-CI's run on a clean clone of `cb33c9a` passed (10 passed, 0 failed, 1,681
-s, empty HOME, at lowered priority beside s31's detailed route); the
-commits after it change documents, run records and `runs/signoff.csv`
-only.
+CI's run on a clean clone of `7d76851`, which holds this round's flow
+changes (`c483eff`, `e9a214e`), passed (10 passed, 0 failed, 1,677 s, empty
+HOME, at lowered priority beside t33's fix stage); the commits after it
+change the README, run records and the layout picture only.
 
 ### Open items
 
