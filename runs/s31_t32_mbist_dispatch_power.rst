@@ -275,7 +275,7 @@ before the tree stage are t32's), at twelve threads.
      - before: setup -22.3 ps (TNS -145.8 ps), hold -1.4 ps; 136 cells to
        SLVT, one to RVT; after: setup +5.3 ps, hold +1.0 ps
    * - fix, mode sessions
-     - 14
+     - 17
      - scan_shift 71 new cells, scan_capture 25, mbist 13, func 9; after
        them every mode reads hold +10.0 ps at FF, and setup +5.3 ps at SS
        in func and mbist; 214 nets to route again
