@@ -115,7 +115,13 @@ ECO_INPUT_STAGE := $(if $(filter $(LEVEL),$(PORTS_LEVELS)),8_ports,8_route)
 # makes its swaps, so that the hold repair of every mode sees the final
 # flavours; without the fix stage, the final stage makes them.
 FIX_LEVELS ?= fcl_shard fcl_top
-ROUTED_STAGE := $(if $(filter $(LEVEL),$(FIX_LEVELS)),8_fix,$(ECO_STAGE_OUT))
+FIX_STAGE_OUT := $(if $(filter $(LEVEL),$(FIX_LEVELS)),8_fix,$(ECO_STAGE_OUT))
+# Levels in SLEW_LEVELS take the slew stage on the fix stage's route: a
+# buffer midway on each net with an input pin near sign-off's slew limit in
+# that route's extraction, and a route of the nets that this changes
+# (flow/slew.tcl; run t33, two repeater nets of the top's west side).
+SLEW_LEVELS ?= fcl_top
+ROUTED_STAGE := $(if $(filter $(LEVEL),$(SLEW_LEVELS)),8_slew,$(FIX_STAGE_OUT))
 export ROUTED_STAGE
 
 .PHONY: eco eco2
@@ -156,6 +162,15 @@ $(STAMP_DIR)/8_fix.sha256: $(BUILD)/$(ECO_STAGE_OUT).odb $(BUILD)/8_vt.tsv $(SDC
 
 $(BUILD)/8_fix.odb: $(STAMP_DIR)/8_fix.sha256
 	FIX_INPUT_STAGE=$(ECO_STAGE_OUT) FIX_SWAPS=$(BUILD)/8_vt.tsv $(OPENROAD_RUN) -log $(BUILD)/logs/8_fix.log flow/fix.tcl
+
+.PHONY: slew
+slew: $(BUILD)/8_slew.odb
+
+$(STAMP_DIR)/8_slew.sha256: $(BUILD)/$(FIX_STAGE_OUT).odb $(SDC_FILES) flow/slew.tcl flow/nets.tcl flow/clock.tcl $(PNR_COMMON) $(LEVEL_VIEWS) FORCE
+	$(write_stamp)
+
+$(BUILD)/8_slew.odb: $(STAMP_DIR)/8_slew.sha256
+	SLEW_INPUT_STAGE=$(FIX_STAGE_OUT) $(OPENROAD_RUN) -log $(BUILD)/logs/8_slew.log flow/slew.tcl
 
 # Setup repair by threshold flavour on extracted parasitics: a list of swaps
 # that the final stage makes

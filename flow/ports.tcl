@@ -10,8 +10,9 @@
 # the three NOR2 gates of ing0_tready, ing1_tready and lrn_ready at x 8.7 to
 # 19.7 um on the west edge. The synchronizer's path went out 220 um and back
 # 300 um, and after the global route stage's repair it missed setup at SS by
-# 75.1 ps at lrn_ready (69.7 ps at ing0_tready), where the same paths without
-# the detour have about 100 ps to spare. No repair moves a gate, and the
+# 75.1 ps at lrn_ready (69.7 ps at ing0_tready). With the gate moved, the
+# ECO's database read +84.7, +95.6 and +50.1 ps at ing0_tready, ing1_tready
+# and lrn_ready in the VT stage's extraction. No repair moves a gate, and the
 # detour was the same before repair, so this stage moves such gates.
 #
 # For each port named below, the gate that drives it through buffers is
