@@ -22,6 +22,11 @@
 # extraction runs in a session of its own and the route in another, for the
 # reasons given in flow/fix.tcl. Where no net is found the repair session
 # writes its input unchanged as the stage's database.
+#
+# The midway buffer is flow/eco.tcl's rule and the route session's clearing
+# of pins without access points is flow/fix_route.tcl's, written again here:
+# as procedures of flow/nets.tcl they would rerun the shard's ECO, VT, fix
+# and final stages, which read that file.
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/nets.tcl

@@ -882,12 +882,34 @@ commit.
    * - t33
      - top
      - ``c483eff`` (the top's trees without the builder's spacing rule) from t32's scan database, twelve threads; from the ECO on, ``e9a214e`` (the 8_ports stage)
-     - ``7_groute`` with no overflow (two extra rounds); setup at its repair's end -75.1 ps, all of it on the ready ports behind the ``ports_open`` gate placed 300 um from them, which 8_ports moves; detailed route and ECO with no violation, VT stage setup +5.3 ps at SS; in its fix stage's route when this table was written
-     - -75.1 (global route, repaired)
-     - -2.1
-     - +9.4 FF
-     - 0
+     - final, GDS, views; ``signoff run --record`` (ten jobs) stopped with its machine about 90 minutes in: electrical **failed** on two 158 um repeater nets of the west side (394.6 and 354.5 ps at SS against 320), slack (72 of 72) and 14 other checks passed, DRC, IR and clocks not ended; no record (``runs/s32_t34_slew_stage.rst``)
+     - +3.4 (final, flow's reading)
      - not read
+     - +9.9 FF (final, flow's reading)
+     - 0
+     - 0 (router)
+     - 47,019 standard cells in the area report's classes
+     - 85%
+   * - s32
+     - shard
+     - ``make LEVEL=fcl_shard THREADS=8 final gds abstract`` of ``8110cce`` in a clean clone on a new machine, the shard's RTL and flow as s31's
+     - GDS, views, ``signoff run --record``: **SIGNOFF PASS** (28 checks), power 90.0 mW over the workload's full-rate window, IR 0.482% VDD (``runs/s32_t34_slew_stage.rst``)
+     - +1.1
+     - 0
+     - +9.8 FF
+     - 0
+     - 0 (router)
+     - not read
+     - not read
+   * - t34
+     - top
+     - ``make LEVEL=fcl_top THREADS=10 fix`` of ``8110cce`` on s32's views in the same clone, the clone moved to ``d743616`` (the slew stage) during its global route
+     - tree stage setup -66.5 ps (TNS -0.18 ns); global route with two extra rounds, setup after its repair -45.4 ps (TNS -85.1 ps); detailed route in 16 minutes with no violation; 8_ports moved one gate; in its ECO stage when this table was written
+     - -45.4 (global route, repaired)
+     - -0.09
+     - +10.0 FF (global route, repaired)
+     - 0
+     - 0 (router)
      - not read
      - not read
 

@@ -8,18 +8,18 @@ fcl_shard,bench_report_limited_insert_interval_cycles,16
 fcl_shard,bench_shortframe_insert_cycles,458
 fcl_shard,bench_workload_end_ns,13256
 fcl_shard,bench_workload_start_ns,5760
-fcl_shard,cell_area_um2,5752.96
+fcl_shard,cell_area_um2,5783.33
 fcl_shard,core_area_um2,38316.2
 fcl_shard,die_area_um2,39181.7
 fcl_shard,excepted_endpoints,0
 fcl_shard,exceptions,2
-fcl_shard,hold_slack_ns,0.010005
+fcl_shard,hold_slack_ns,0.009827
 fcl_shard,period_ns,0.937
-fcl_shard,power_mw,89.9443
-fcl_shard,setup_slack_ns,0.008876
+fcl_shard,power_mw,89.9727
+fcl_shard,setup_slack_ns,0.001068
 fcl_shard,synth_cells,31308
 fcl_shard,timed_endpoints,58220
-fcl_shard,wire_length_um,628765
+fcl_shard,wire_length_um,626669
 fcl_top,bench_fill_first_failed_pct,69.27
 fcl_top,bench_header_interval_cycles,4
 fcl_top,bench_insert_interval_cycles,16

@@ -1,0 +1,192 @@
+t33's sign-off, the slew stage, and the rebuild on a new machine
+==============================================================
+
+Run t33, the top of this round's RTL (record
+``runs/s31_t32_mbist_dispatch_power.rst``), reached its final stage and
+sign-off, which failed electrical on two pins. Its machine was then
+replaced, so its folder, its reports and its sign-off run's report were
+lost; the figures below are those read from them while the run was
+going. The shard and the top are built again on the new machine (s32 and
+t34), and the top takes a new stage, 8_slew, for nets like t33's two.
+
+t33 to its final stage
+----------------------
+
+The fix stage's route (214 nets) ended with no violation. The final
+stage's own reading (``9_slacks.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup (ps)
+     - hold (ps)
+   * - slow (SS)
+     - +3.4
+     - +28.5
+   * - fast (FF)
+     - +140.1
+     - +9.9
+
+Its area report gave 263,972 instances, 208,037 of them fillers and 8,908
+taps, a design area of 321,211 um2 and 85% utilization; its classes of
+standard cells were 719 buffers, 505 clock buffers, 10,137 repair
+buffers, 4,456 inverters, 9,017 sequential cells, 22,051 combinational
+cells and 134 ties (47,019 in those classes).
+
+t33's sign-off
+--------------
+
+``signoff run signoff/fcl_top.toml -j 10 --record``, on t33 with s31's
+views, in the release clone. About half an hour in, these checks had
+passed: lock, design, size, structure, crossings, lvs, equiv, routing,
+placement, bench, rtl, power, parasitics, mutants, slack (72 of 72 items)
+and corners. Electrical had **failed**: two pins over the 320 ps limit in
+every mode and corner, at SS:
+
+- ``wire20531/A``, 394.6 ps, on ``net17509`` from ``wire17510`` at
+  (41.148, 55.08) um to ``wire20531`` at (41.148, 212.76) um;
+- ``wire20530/A``, 354.5 ps, on ``net17516`` from ``wire17517`` at
+  (41.148, 54.27) um to ``wire20530`` at (41.148, 212.49) um.
+
+Each is a two-pin net of about 158 um straight north along the west side,
+from one ``BUFx16f`` to the next. The machine was stopped about 90
+minutes into the run, before its DRC, IR, clock and remaining checks had
+ended, so their verdicts were not read and no record was written; the
+shard's ``signoff run --release`` on s31, started beside it, was stopped
+with it and had not ended either.
+
+The flow had seen both pins. The VT stage reported them (FLW-0179, 394.6
+and 354.5 ps after its swaps); their drivers are already of the largest
+buffer, so a flavour swap does not mend them. The fix stage's slew repair
+(``repair_design`` in the mbist and func sessions, on the route's
+extraction) found two slew violations and changed nothing: it sizes a
+driver or buffers a net by pin load, and the wire sets these nets' edges.
+The ECO puts a buffer midway on each net slowed by its wire, but on its own
+route, before the ECO's new route, the VT stage and the fix stage; nothing
+after that buffers such a net. The nets' routing layers were not read
+before the machine was replaced.
+
+The slew stage
+--------------
+
+``flow/slew.tcl`` (stage 8_slew, ``SLEW_LEVELS``, the top only) runs
+between the fix stage and the final stage. It extracts the fix stage's
+route in a session of its own, reads it with the SDC of mode func after
+the SPEF, as the final stage does, and gives each signal net that has an
+input pin at 300 ps or more (the larger of SS and FF) a ``BUFx6f`` midway
+between its driver and the centre of its sinks, as the ECO does on its
+route. The new buffers are legalized alone, the nets that change lose
+their wires, and a route of those nets follows in a session of its own,
+with the fix stage's retries for pins without access points. Where no net
+is found it writes the fix stage's database unchanged. It judges nothing;
+sign-off reads the result.
+
+A run of the stage outside the flow, on s32's fix stage database with the
+limit lowered to 290 ps (``SLEW_STAGE_LIMIT``, two threads), found two
+nets (``net8531``, 293.5 ps at ``_49133_/A``, and ``net8148``, 315.7 ps at
+``_49981_/B2``), put a buffer on each and cleared four nets' wires.
+Its route session (two threads, beside t34) was in the detailed router's
+second pass over the shard, 191 violations at 30% of it, when this record
+was committed, so the stage has not yet ended a run; its route is the fix
+stage's, whose own route took two attempts and 23 minutes at eight
+threads on s32.
+
+Shard s32
+---------
+
+The new machine began with an empty cache, so the shard was built again:
+``make LEVEL=fcl_shard THREADS=8 final gds abstract`` of ``8110cce`` in a
+clean clone, from synthesis, in 2 hours 47 minutes (synthesis to scan 21
+minutes, tree stage 5, global route 15, detailed route 43, ECO 45, VT and
+fix stage 35, final stage, GDS and views 3; 4.9 hours for s31 on the
+machine before). The fix stage changed 32 nets in scan_shift, 129 in
+mbist and 2 in func, its first route stopped on one pin without an
+access point (``u_kickout.new_slot[238]_reg/SE``) and its second routed
+164 nets with no violation. The final stage's own reading was setup
++0.8 ps at SS and hold +9.8 ps at FF (s31: +2.0 ps, +10.0 ps).
+
+``signoff run signoff/fcl_shard.toml -j 4 --record`` took 1,823 s beside
+t34's first stages and gave **SIGNOFF PASS**, 28 checks passed, and
+rewrote the shard's rows of ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - s30
+     - s31
+     - s32
+   * - setup at SS, hold at FF
+     - +1.1 ps, +9.8 ps
+     - +8.9 ps, +10.0 ps
+     - +1.1 ps, +9.8 ps
+   * - worst slew at SS
+     - 315.7 ps
+     - 310.3 ps
+     - 315.7 ps (``_49981_/B2``)
+   * - clock slew at TT, port skew at SS
+     - 54.4 ps, 23.2 ps
+     - 55.3 ps, 24.2 ps
+     - 54.4 ps, 23.2 ps
+   * - power
+     - 86.06 mW (whole run)
+     - 89.94 mW (window)
+     - 89.97 mW (window)
+   * - IR drop VDD, VSS
+     - 0.483%, 0.444%
+     - 0.472%, 0.436%
+     - 0.482%, 0.444%
+   * - wire
+     - 626,669 um
+     - 628,765 um
+     - 626,669 um
+
+s32's slack, slews, clock figures and wire length equal s30's, which was
+built on an earlier machine from the same shard RTL and flow, though
+s32's synthesis gave 28,662 cells without buffers, as s31's did, against
+s30's 28,661; whether s32's layout is s30's was not compared, since s30's
+databases are gone. Mutants (29 of 30, 19 of
+20) and coverage (99.38% lines, 99.35% branches) are as before.
+
+Top t34
+-------
+
+t34 is ``make LEVEL=fcl_top THREADS=10 fix`` of ``8110cce`` on s32's
+views, in the same clone, ten threads from the floorplan on (the top's
+synthesis had run there beside s32's first stages). The clone was moved to
+``d743616`` during its global route stage, so its 8_ports stage reads that
+commit's ``flow/ports.tcl`` (a comment changed), and its slew and final
+stages are to follow from ``make LEVEL=fcl_top final gds views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - setup at SS
+     - hold
+   * - placement (ideal clocks)
+     - -246.9 ps, TNS -138.7 ns
+     - not read
+   * - tree stage
+     - -66.5 ps, TNS -0.18 ns (t33: -126.1 ps, -36.0 ns)
+     - +8.8 ps at FF
+   * - global route, before repair (first route with two extra rounds, as
+       t33)
+     - -100.4 ps, TNS -10.9 ns (t33: -161.3 ps, -65.4 ns)
+     - -83.3 ps at SS, -44.9 ps at FF
+   * - global route, repaired
+     - -45.4 ps, TNS -85.1 ps (t33: -75.1 ps, -2.1 ns)
+     - +10.5 ps at SS, +10.0 ps at FF
+
+Floorplan to scan took 16 minutes and the tree stage 15; the detailed
+route took 16 minutes of the router's time and ended with no violation.
+8_ports moved one gate (``_41511_``), removed four buffers and took two
+inputs ahead of their buffers, with the ready ports at -432.3, -407.1 and
+-471.0 ps in its placement estimate before the ECO (t33: one OR4 moved,
+seven buffers removed). The ECO stage was running when this record was
+committed.
+
+The shard's own checks on s32 pass: the scan shift simulation of its 4
+chains (1,640, 1,640, 1,640 and 1,641 flops, no mismatch), the scan-input
+proof and the targets.

@@ -45,37 +45,41 @@ run's full-rate window (`workload_start_ns` to `workload_end_ns`) at both
 levels. The shard's RTL did not change, but its layout is rebuilt, since
 the build folders did not survive to this machine.
 
-The shard is **SIGNOFF PASS** in run s31, `make signoff` of `cb33c9a` in a
-clean clone with an empty `build/`, eight threads, with
-`signoff run --record` (28 checks passed, every mode): setup +8.9 ps at SS
-and hold +10.0 ps at FF, electrical (worst slew 310.3 ps against 320),
-clocks (55.3 ps of clock slew at TT, port skew 24.2 ps against 46.9), power
-89.9 mW over the workload's full-rate window (s30: 86.1 mW over the whole
-run), IR 0.472% VDD and 0.436% VSS against 0.6%, DRC (258 rules), LVS,
-mutants (29 of 30, 19 of 20), coverage (99.38% lines, 99.35% branches) and
-the rest. Its record is in `runs/signoff.csv`. **The top is not signed
-off at this commit.**
+The shard is **SIGNOFF PASS** in run s32, `make LEVEL=fcl_shard final gds
+abstract` of `8110cce` in a clean clone with an empty `build/` on a new
+machine, eight threads, with `signoff run --record` (28 checks passed,
+every mode): setup +1.1 ps at SS and hold +9.8 ps at FF, electrical (worst
+slew 315.7 ps against 320), clocks (54.4 ps of clock slew at TT, port skew
+23.2 ps against 46.9), power 90.0 mW over the workload's full-rate window,
+IR 0.482% VDD and 0.444% VSS against 0.6%, DRC (258 rules), LVS, mutants
+(29 of 30, 19 of 20), coverage (99.38% lines, 99.35% branches) and the
+rest. Its record is in `runs/signoff.csv`, and its own checks pass (the
+scan shift simulation of its 4 chains, the scan-input proof, the
+targets). s32's slack, slew, clock and
+wire figures are those of s30, built on the earlier machine; s31, signed
+off on the machine before this one (setup +8.9 ps), was lost with it, and
+the top is now built on s32's views. **The top is not signed off at this
+commit.**
 
-The top's new RTL has been synthesized (38,769 cells, `a8292a6`) and its
-layout is under way; it is not signed off. Run t32, its part of the same
-`make signoff`, stopped in its global route stage (GRT-0232 on one gcell,
-202 tracks used against 18, after 50 extra congestion rounds): the tree
-builder's spacing rule on the trees' root nets made the global router count
-about 200 tracks on each gcell edge those nets cross. The top's trees now
-take no such rule (`c483eff`), and run t33, the same build from t32's scan
-database at twelve threads, routed globally with two extra rounds and no
-overflow. Its setup at SS after the global route's repair was -75.1 ps, all
-on the paths from the core reset synchronizer to `lrn_ready`, `ing0_tready`
-and `ing1_tready`, through the `ports_open` gate that the placer had set
-300 um from its only loads at those ports; a new top stage, 8_ports,
-moves such a gate to its loads ahead of the ECO (`e9a214e`). t33's detailed
-route ended with no violation in 28.5 minutes, its ECO and VT stages
-brought setup to +5.3 ps at SS in the flow's reading, and it was in its fix
-stage at this commit (record `runs/s31_t32_mbist_dispatch_power.rst`). The
-top figures in the table below come from run t30 on the RTL before this
-round (`9fcfb5e`), whose RTL differs from the present one only in
-`fcl_mbist_ctrl`, `fcl_dispatch` and `fcl_top`; they show where the old
-layout stood and are not a result of the new RTL.
+Run t33, the top of this round's RTL on s31's views (record
+`runs/s32_t34_slew_stage.rst`), reached its final stage (setup +3.4 ps at
+SS and hold +9.9 ps at FF in the flow's reading, no routing violation),
+and its `signoff run --record` had **failed electrical** on two pins,
+394.6 and 354.5 ps at SS against 320, with slack and 14 other checks
+passed, when its machine was stopped; its DRC, IR and clock checks had not
+ended. The two pins end repeater nets of about 158 um on the west side,
+each between two `BUFx16f`, whose wire sets the edge: the VT stage and the
+fix stage read both, and neither mends a net by splitting its wire. A new
+top stage, 8_slew (`flow/slew.tcl`), runs between the fix stage and the
+final stage and puts a buffer midway on each net with a pin at 300 ps or
+more in the fix stage's extraction, then routes the nets that change. Run
+t34, the top of this commit's flow on s32's views at ten threads, had
+routed with no violation (setup -45.4 ps at SS after the global route's
+repair) and was in its ECO stage when this was written; no top of the present RTL has
+a sign-off verdict. The top figures in the table below come from run t30
+on the RTL before this round (`9fcfb5e`), whose RTL differs from the
+present one only in `fcl_mbist_ctrl`, `fcl_dispatch` and `fcl_top`; they
+show where the old layout stood and are not a result of the new RTL.
 
 The tree stage's leaf slew rule (`1feacac`, `2cdca49`, `12059f3`;
 `runs/t30_t31_leaf_slew.rst`) answers t30's clock slew failure below; run
@@ -139,7 +143,7 @@ What changed in the flow since t27 (records
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, shard | 0.937 ns at SS with 5% OCV | setup +8.9 ps at SS, hold +10.0 ps at FF, every mode, extracted | `signoff run --record`, s31 |
+| core clock, shard | 0.937 ns at SS with 5% OCV | setup +1.1 ps at SS, hold +9.8 ps at FF, every mode, extracted | `signoff run --record`, s32 |
 | core clock, top | 0.937 ns at SS with 5% OCV | +6.1 ps setup at SS, +9.7 ps hold at FF, every mode, extracted, with s30's derated views | `signoff run --record`, t30 |
 | flat timing | both netlists, each shard copy's SPEF, every mode | func: setup +1.0 ps at SS, hold +9.1 ps at FF, every driver annotated (t27 with s28: -8.2 ps, +9.8 ps); scan_shift and scan_capture: setup +1,543.7 ps at SS, hold +7.5 ps at FF; mbist as func | `make flat-sta`, t30 with s30 |
 | capacity | 8,192 flows | 8,192 slots; first FAILED insert at 70.4% fill (mean of 8 seeds, worst 66.6%), so about 5,770 flows; with any sequence of moves the block stops at 85.1% (100 seeds). **Miss** | `make fill`, `make fill-limits` |
@@ -156,13 +160,14 @@ What changed in the flow since t27 (records
 | insertion delay | 595 ps flat; shares of 320 ps to a shard pin and 225 ps inside (330 and 210 until the clean rebuild, the specification's Clocking section) | flat 536.8 ps over 61,122 flops; the AXI4-Lite tree 593.9 ps (limit 714); shard pins 276.0 to 283.0 ps at SS; inside the shard 222.7 ps mean from its root (s28, whose tree s30 repeats) | `make clock-check`, t30 with s30; s28's final report |
 | skew | 100 ps flat; a share of 65 ps inside a shard (50 until the clean rebuild) | flat 94.1 ps (442.7 to 536.8 ps), 5.9 ps within the limit (t27 with s28: 79.9 ps); the top's own flops 442.7 to 508.0 ps, the shard copies' 468.7 to 536.8 ps; 61.1 to 61.2 ps in each shard copy | `make clock-check`, t30 with s30 |
 | scan | 4 chains a level, within 2%, lockups | shard 4 x 1,640/1,641 (0.06%); top 2,220/2,220/2,220/2,221 (0.05%) with 2 lockup latches; the shift simulation passes the shard's 4 chains (s30) and all 36 of the top (t30) | target check, scan shift |
-| IR drop | 0.6% shard, 1.8% top | shard 0.472% VDD, 0.436% VSS at 89.9 mW, the workload's full-rate window (s31); top 1.036% VDD, 1.017% VSS at 723.1 mW over the whole workload run (t30, before the window) | `signoff run`, s31, t30 |
-| DRC, LVS, antennas | clean | shard (s31) and top (t30, merged GDS) DRC (258 rules) and LVS clean, no routing short (the kit has no antenna rules) | `signoff run`, s31, t30 |
-| coverage | 90% of lines and branches | 99.38% lines, 99.35% branches of the shard's run (s31); 99.54% lines, 96.77% branches of the top's bench (`cb33c9a`) | `signoff run`, s31; `signoff run --only coverage` of `cb33c9a` |
-| mutants | 26 of 30 and 14 of 20 | shard 29 of 30 and 19 of 20 (s31); top 29 of 30 and 18 of 20 (`cb33c9a`, CI); the survivors reasoned equivalent in `doc/test_plan.rst` | `signoff run`, s31; CI of `cb33c9a` |
+| IR drop | 0.6% shard, 1.8% top | shard 0.482% VDD, 0.444% VSS at 90.0 mW, the workload's full-rate window (s32); top 1.036% VDD, 1.017% VSS at 723.1 mW over the whole workload run (t30, before the window) | `signoff run`, s32, t30 |
+| DRC, LVS, antennas | clean | shard (s32) and top (t30, merged GDS) DRC (258 rules) and LVS clean, no routing short (the kit has no antenna rules) | `signoff run`, s32, t30 |
+| coverage | 90% of lines and branches | 99.38% lines, 99.35% branches of the shard's run (s32); 99.54% lines, 96.77% branches of the top's bench (`cb33c9a`) | `signoff run`, s32; `signoff run --only coverage` of `cb33c9a` |
+| mutants | 26 of 30 and 14 of 20 | shard 29 of 30 and 19 of 20 (s32); top 29 of 30 and 18 of 20 (`cb33c9a`, CI); the survivors reasoned equivalent in `doc/test_plan.rst` | `signoff run`, s32; CI of `cb33c9a` |
 
-Each row names its run (the records are in `runs/`): s31 for the shard
-where named and s30 where s31's figure was not read, t30 for the top on the
+Each row names its run (the records are in `runs/`): s32 for the shard
+where named and s30 where s32's figure was not read (s32's slack, slew,
+clock and wire figures are s30's), t30 for the top on the
 RTL before this round, and the bench of `cb33c9a` for the bench figures.
 CI's run on a clean clone of `7d76851`, which holds this round's flow
 changes (`c483eff`, `e9a214e`), passed (10 passed, 0 failed, 1,677 s, empty
@@ -171,28 +176,34 @@ change the README, run records and the layout picture only.
 
 ### Open items
 
-- The top is not signed off. Run t33 (`c483eff`, from its ECO on
-  `e9a214e`) had passed its ECO and VT stages (setup +5.3 ps at SS, hold
-  +1.0 ps at FF in the flow's reading, no routing violation) and was in
-  its fix stage at this commit; its final stage, views, `signoff run
-  --record` and the project's own checks follow from its stage databases.
-  It is the first run to carry the tree stage's leaf slew rule to
-  sign-off. t30's clock slew failure (row removed from `signoff/pending`,
-  since no run of the present RTL has failed it) will be judged there. The
-  ECO's clock-slew rule still resizes a leaf's driver by one size a run,
-  which does not mend a leaf whose wire sets its edge; it is unchanged,
-  since a change would rerun the shard's ECO.
+- The top is not signed off. No top of the present RTL has a sign-off
+  verdict: t33's run was stopped with its machine after electrical had
+  failed on two pins (above) and before its DRC, IR and clock checks had
+  ended. t34 (ten threads, on s32's views) is the first to take the slew
+  stage and the first top since t30 that may reach a verdict; its own
+  checks follow. t30's clock slew failure (row removed from
+  `signoff/pending`, since no run of the present RTL has failed it) is
+  judged there, as t33 did not read it. The ECO's clock-slew rule still
+  resizes a leaf's driver by one size a run, which does not mend a leaf
+  whose wire sets its edge; it is unchanged, since a change would rerun
+  the shard's ECO.
+- The slew stage (`flow/slew.tcl`) has run only outside the flow, on
+  s32's fix stage database with its limit lowered to 290 ps, where it
+  buffered two nets; it has not run on a top. It splits a net once, at
+  the midpoint between its driver and the centre of its sinks, and a net
+  whose sinks lie far apart can keep a slow sink (the ECO's same rule left
+  8 pins over the limit in run s15). Why t33's two 158 um nets were so
+  slow, when t30's repeater nets of up to 200 um passed (worst 295.6 ps),
+  was not read before the machine was replaced: their routing layers and
+  any detour are unknown.
 - 8_ports (`flow/ports.tcl`) examines only the three ready ports that it
   names, and moves a gate only when the gates it drives lie within 50 um
   of each other. On t33, after the ECO, a probe with the VT stage's
   extraction read setup at SS of +84.7, +95.6 and +50.1 ps at
   `ing0_tready`, `ing1_tready` and `lrn_ready` (at the global route
   stage, -69.7 ps at `ing0_tready` and -75.1 ps at `lrn_ready`); sign-off's
-  own figures come with t33's sign-off.
-  The stage's opening comment gives the paths without the detour about
-  100 ps to spare, an estimate that this reading does not bear out at
-  `lrn_ready`; it stays until the file next changes, since a change reruns
-  the top from 8_ports. A wirelength-driven placement sets a gate at the
+  own figures at those ports were not read before t33's run was stopped.
+  A wirelength-driven placement sets a gate at the
   median of its nets, which can leave other output cones with the same
   detour; no check looks for them.
 - The tree stage does not repeat exactly at one thread count on this
@@ -200,13 +211,15 @@ change the README, run records and the layout picture only.
   only the top's), the shard's tree stage set one flop in the other
   orientation. s31's tree database was put back so that s31's later stages
   and sign-off stand. t32 and t33 ran at twelve threads from the global
-  route and tree stages on, their earlier stages at eight (`make signoff`'s
-  `SIGNOFF_THREADS` stays eight).
-- On this machine the shard took 4.9 hours to its views at eight threads
-  (detailed route 79 minutes, the ECO stage, which routes the whole shard
-  a second time, 101), where s30 took two on the earlier machine. The top
-  at twelve threads routed in 32 minutes and took 50 for its ECO (t30 at
-  eight on the earlier machine: 47 and 70). An ECO route that keeps the
+  route and tree stages on, their earlier stages at eight; t34 runs at
+  ten from its floorplan on (`make signoff`'s `SIGNOFF_THREADS` stays
+  eight).
+- Stage times differ by machine: at eight threads the shard took 2.8
+  hours to its views in s32 (detailed route 43 minutes, the ECO stage,
+  which routes the whole shard a second time, 45), 4.9 hours in s31 on
+  the machine before, and two hours in s30. The top at twelve threads
+  routed in 32 minutes and took 50 for its ECO in t33 (t30 at eight: 47
+  and 70). An ECO route that keeps the
   wires that the ECO did not touch is not tried.
 - With every header in one shard and the inserts going to that same
   shard while it walks (about 60% full), a probe of the bench took 466 of
@@ -239,9 +252,11 @@ change the README, run records and the layout picture only.
 - Release 1.0 is not made: it needs the top signed off by `make signoff`
   with `--record`, and then `make release` (`signoff run --release` on
   both levels, which compares its figures with that record). The shard's
-  half passed on s30 and is not yet run on s31.
+  half passed on s30; on s31 it was stopped with the machine before it
+  ended, and it is not yet run on s32.
 - The hand-off and `doc/integration_figures.rst` are from s30 and t30,
-  on the RTL before this round, and are made again once t33 is signed off.
+  on the RTL before this round, and are made again once a top of the
+  present RTL is signed off.
 - The hand-off's slack step is bounded by the arrival offset between the
   written SDC's one reference register and the one sign-off takes at each
   corner (`cf06f1a`). `make handoff` on s30 and t30 builds and reads
