@@ -11,9 +11,9 @@ macros, MBIST through an IEEE 1149.1 TAP and full scan.
 
 ![Top level with the routed shard drawn into each of its eight copies](doc/layout_top.png)
 
-The picture is the routed top (735.8 x 530.3 um) of run t33 after its ECO
-stage (`8_eco.odb`, not yet signed off), with the routed shard of run s31
-(164.2 x 238.7 um) drawn into each copy, the south row
+The picture is the routed top (735.8 x 530.3 um) of run t34 after its
+8_ports stage (`8_ports.odb`, before its ECO, not signed off), with the
+final shard of run s32 (164.2 x 238.7 um) drawn into each copy, the south row
 mirrored: macros in orange, standard cells in blue, decaps and fillers left
 out. The channels between shards are kept free of cells. `make picture`
 draws it from the most advanced databases in `build/` (or those named in
