@@ -86,68 +86,40 @@ A run of the stage outside the flow, on s32's fix stage database with the
 limit lowered to 290 ps (``SLEW_STAGE_LIMIT``, two threads), found two
 nets (``net8531``, 293.5 ps at ``_49133_/A``, and ``net8148``, 315.7 ps at
 ``_49981_/B2``), put a buffer on each and cleared four nets' wires.
-Its route session (two threads, beside t34) was in the detailed router's
-second pass over the shard, 191 violations at 30% of it, when this record
-was committed, so the stage has not yet ended a run; its route is the fix
-stage's, whose own route took two attempts and 23 minutes at eight
-threads on s32.
+Its route session (two threads, beside t34) routed the four nets with no
+violation and wrote the stage's database after 68 minutes, most of them
+the detailed router's passes over the whole shard. The session then
+stopped on an error (``invalid command name "unrouted]"``) after its last
+command: ``flow/slew.tcl`` had been edited during the run (``af8d354``
+added five comment lines), and OpenROAD reads a script as it runs it, so
+it read on from the old file's length in the new file. A script is
+therefore not to be edited while a run reads it.
 
-Shard s32
----------
-
-The new machine began with an empty cache, so the shard was built again:
-``make LEVEL=fcl_shard THREADS=8 final gds abstract`` of ``8110cce`` in a
-clean clone, from synthesis, in 2 hours 47 minutes (synthesis to scan 21
-minutes, tree stage 5, global route 15, detailed route 43, ECO 45, VT and
-fix stage 35, final stage, GDS and views 3; 4.9 hours for s31 on the
-machine before). The fix stage changed 32 nets in scan_shift, 129 in
-mbist and 2 in func, its first route stopped on one pin without an
-access point (``u_kickout.new_slot[238]_reg/SE``) and its second routed
-164 nets with no violation. The final stage's own reading was setup
-+0.8 ps at SS and hold +9.8 ps at FF (s31: +2.0 ps, +10.0 ps).
-
-``signoff run signoff/fcl_shard.toml -j 4 --record`` took 1,823 s beside
-t34's first stages and gave **SIGNOFF PASS**, 28 checks passed, and
-rewrote the shard's rows of ``runs/signoff.csv``:
+On that database, a probe with the flow's extraction and the SDC of mode
+func (``runs/probes/slew_pins.tcl``, one thread, beside the fix stage's database read the
+same way) read:
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - s30
-     - s31
-     - s32
-   * - setup at SS, hold at FF
-     - +1.1 ps, +9.8 ps
-     - +8.9 ps, +10.0 ps
-     - +1.1 ps, +9.8 ps
-   * - worst slew at SS
+   * - reading
+     - fix stage (s32)
+     - after the slew stage
+   * - ``_49133_/A`` slew
+     - 293.5 ps
+     - 129.5 ps
+   * - ``_49981_/B2`` slew
      - 315.7 ps
-     - 310.3 ps
-     - 315.7 ps (``_49981_/B2``)
-   * - clock slew at TT, port skew at SS
-     - 54.4 ps, 23.2 ps
-     - 55.3 ps, 24.2 ps
-     - 54.4 ps, 23.2 ps
-   * - power
-     - 86.06 mW (whole run)
-     - 89.94 mW (window)
-     - 89.97 mW (window)
-   * - IR drop VDD, VSS
-     - 0.483%, 0.444%
-     - 0.472%, 0.436%
-     - 0.482%, 0.444%
-   * - wire
-     - 626,669 um
-     - 628,765 um
-     - 626,669 um
+     - 189.9 ps
+   * - setup at SS
+     - +1.1 ps
+     - +2.8 ps
+   * - hold at FF
+     - +9.8 ps
+     - +10.0 ps
 
-s32's slack, slews, clock figures and wire length equal s30's, which was
-built on an earlier machine from the same shard RTL and flow, though
-s32's synthesis gave 28,662 cells without buffers, as s31's did, against
-s30's 28,661; whether s32's layout is s30's was not compared, since s30's
-databases are gone. Mutants (29 of 30, 19 of
-20) and coverage (99.38% lines, 99.35% branches) are as before.
+The stage is not in the shard's flow, so s32's views and sign-off are the
+fix stage's.
 
 Top t34
 -------

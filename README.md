@@ -188,8 +188,12 @@ change the README, run records and the layout picture only.
   whose wire sets its edge; it is unchanged, since a change would rerun
   the shard's ECO.
 - The slew stage (`flow/slew.tcl`) has run only outside the flow, on
-  s32's fix stage database with its limit lowered to 290 ps, where it
-  buffered two nets; it has not run on a top. It splits a net once, at
+  s32's fix stage database with its limit lowered to 290 ps: it buffered
+  two nets, routed them with no violation, and the flow's extraction read
+  their pins at 129.5 and 189.9 ps (293.5 and 315.7 before), setup +2.8
+  ps at SS and hold +10.0 ps at FF; it has not run on a top. Its route
+  goes over the whole level, as the fix stage's does (68 minutes on the
+  shard at two threads). It splits a net once, at
   the midpoint between its driver and the centre of its sinks, and a net
   whose sinks lie far apart can keep a slow sink (the ECO's same rule left
   8 pins over the limit in run s15). Why t33's two 158 um nets were so
