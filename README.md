@@ -169,10 +169,10 @@ Each row names its run (the records are in `runs/`): s32 for the shard
 where named and s30 where s32's figure was not read (s32's slack, slew,
 clock and wire figures are s30's), t30 for the top on the
 RTL before this round, and the bench of `cb33c9a` for the bench figures.
-CI's run on a clean clone of `7d76851`, which holds this round's flow
-changes (`c483eff`, `e9a214e`), passed (10 passed, 0 failed, 1,677 s, empty
-HOME, at lowered priority beside t33's fix stage); the commits after it
-change the README, run records and the layout picture only.
+CI's run on a clean clone of `6730558`, which holds the slew stage
+(`d743616`, `af8d354`), passed (10 passed, 0 failed, 724 s, empty HOME, at
+lowered priority beside t34's ECO stage); the commits after it change the
+README and run records and add a probe.
 
 ### Open items
 
