@@ -167,7 +167,7 @@ What changed in the flow since t27 (records
 
 Each row names its run (the records are in `runs/`): s32 for the shard
 where named and s30 where s32's figure was not read (s32's slack, slew,
-clock and wire figures are s30's), t30 for the top on the
+clock and wire figures equal s30's), t30 for the top on the
 RTL before this round, and the bench of `cb33c9a` for the bench figures.
 CI's run on a clean clone of `6730558`, which holds the slew stage
 (`d743616`, `af8d354`), passed (10 passed, 0 failed, 724 s, empty HOME, at
