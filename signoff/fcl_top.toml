@@ -70,6 +70,13 @@ gated_by = ["u_mbist_ctrl.stale_q_reg"]
 reason = "the MBIST done flags enter tck and the start bit enters clk through two-stage synchronizers; the core's stale flag clears the done flags from a new request until the shards have cleared their own, and it rises only while they are steady and falls only once they are low, so the gate adds no glitch"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist_ctrl.stale_q_reg"]
+to = ["u_tap.u_done_sync.stage1_q[*]_reg"]
+gated_by = ["u_shard*.mbist_done"]
+reason = "the core's stale flag reaches the done flags' synchronizers only through the AND that hides them; it rises only while the shards' done flags are steady and falls only once they are low, so each first stage sees one change at a time"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_shard*.mbist_fail"]
 to = ["u_tap.dr_shift[*]_reg"]
