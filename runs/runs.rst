@@ -904,13 +904,13 @@ commit.
    * - t34
      - top
      - ``make LEVEL=fcl_top THREADS=10 fix`` of ``8110cce`` on s32's views in the same clone, the clone moved to ``d743616`` (the slew stage) during its global route
-     - tree stage setup -66.5 ps (TNS -0.18 ns); global route with two extra rounds, setup after its repair -45.4 ps (TNS -85.1 ps); detailed route in 16 minutes with no violation; 8_ports moved one gate; in its ECO stage when this table was written
-     - -45.4 (global route, repaired)
-     - -0.09
-     - +10.0 FF (global route, repaired)
+     - final, GDS, views (the slew stage buffered one net, 324.1 ps); ``signoff run --record`` (twelve jobs): **SIGNOFF FAIL** on crossings alone (the stale flag into the done synchronizers, unlisted; ``31a9d88`` lists it), 28 checks passed: electrical worst 283.8 ps, clocks 38 of 38, IR 1.083% VDD, DRC 0; own checks all pass, flat setup +1.0 ps, skew 93.1 ps
+     - +15.7
+     - 0
+     - +9.4 FF
      - 0
      - 0 (router)
-     - not read
-     - not read
+     - 47,589 placed
+     - 84.7%
 
 Records of the runs that decided something are in the files beside this one.

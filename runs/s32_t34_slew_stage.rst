@@ -156,8 +156,26 @@ route took 16 minutes of the router's time and ended with no violation.
 8_ports moved one gate (``_41511_``), removed four buffers and took two
 inputs ahead of their buffers, with the ready ports at -432.3, -407.1 and
 -471.0 ps in its placement estimate before the ECO (t33: one OR4 moved,
-seven buffers removed). The ECO stage was running when this record was
-committed.
+seven buffers removed). The fix stage read setup +15.7 ps at SS; the slew
+stage buffered one net (``net20261``, 324.1 ps at ``wire20261/A``, on the
+west side) and routed it with no violation; the final stage read setup
++9.1 ps at SS and hold +9.4 ps at FF.
+
+``signoff run signoff/fcl_top.toml -j 12 --record`` on t34 with s32 gave
+**SIGNOFF FAIL** on crossings alone, 28 checks passed: slack (setup
++15.7 ps at SS, hold +9.4 ps at FF, every mode), electrical (worst slew
+283.8 ps at ``wire17244/A``), clocks (38 of 38, clock slew 51.5 ps, port
+skew 32.4 ps on clk), IR 1.083% VDD and 1.063% VSS against 1.8%, DRC and
+LVS clean, mutants, power 758.4 mW over the window, 47,589 placed cells.
+Crossings failed in func, scan_capture and mbist: the stale flag
+(``u_mbist_ctrl.stale_q_reg``, clk) reaches the done flags' synchronizer
+first stages in tck, and the configuration named it only as a gate of the
+done flags' entry. ``31a9d88`` adds its own entry; with it ``signoff run
+--only crossings`` on t34 passed (14 of 14). No record was written. The
+project's own checks on t34 with s32 pass: scan shift, scan inputs,
+targets, reset and MBIST simulations (3,202 cycles), flat timing (func
+setup +1.0 ps at SS, hold +9.6 ps at FF) and the flat clock check
+(insertion 571.6 ps, skew 93.1 ps).
 
 The shard's own checks on s32 pass: the scan shift simulation of its 4
 chains (1,640, 1,640, 1,640 and 1,641 flops, no mismatch), the scan-input

@@ -73,10 +73,13 @@ fix stage read both, and neither mends a net by splitting its wire. A new
 top stage, 8_slew (`flow/slew.tcl`), runs between the fix stage and the
 final stage and puts a buffer midway on each net with a pin at 300 ps or
 more in the fix stage's extraction, then routes the nets that change. Run
-t34, the top of this commit's flow on s32's views at ten threads, had
-routed with no violation (setup -45.4 ps at SS after the global route's
-repair) and was in its ECO stage when this was written; no top of the present RTL has
-a sign-off verdict. The top figures in the table below come from run t30
+t34, the top of this flow on s32's views at ten threads, reached sign-off:
+**SIGNOFF FAIL** on crossings alone, with 28 checks passed (setup +15.7 ps
+at SS, hold +9.4 ps at FF, worst slew 283.8 ps, clocks, IR 1.083%, DRC),
+and every own check passes. The failing crossing, the stale flag into the
+done flags' synchronizers, is listed since `31a9d88`, which passed
+`signoff run --only crossings` on t34; the full `signoff run --record`
+with it is not yet run, so the top is not signed off. The top figures in the table below come from run t30
 on the RTL before this round (`9fcfb5e`), whose RTL differs from the
 present one only in `fcl_mbist_ctrl`, `fcl_dispatch` and `fcl_top`; they
 show where the old layout stood and are not a result of the new RTL.
