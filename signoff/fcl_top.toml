@@ -67,14 +67,14 @@ reason = "the top's four chains are stitched into the placed netlist; the RTL ti
 scheme = "synchroniser"
 from = ["u_shard*.mbist_done", "u_tap.start_q_reg"]
 gated_by = ["u_mbist_ctrl.stale_q_reg"]
-reason = "the MBIST done flags enter tck and the start bit enters clk through two-stage synchronizers; the core's stale flag clears the done flags from a new request until the shards have cleared their own, and it rises only while they are steady and falls only once they are low, so the gate adds no glitch"
+reason = "the MBIST done flags enter tck and the start bit enters clk through two-stage synchronizers; the core's stale flag clears the done flags from a new request until the shards have cleared their own; it rises only while they are steady and falls once they are low, or at a core reset two cycles before the shards' reset clears them, so the two never change in the same cycle and the gate adds no glitch"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist_ctrl.stale_q_reg"]
 to = ["u_tap.u_done_sync.stage1_q[*]_reg"]
 gated_by = ["u_shard*.mbist_done"]
-reason = "the core's stale flag reaches the done flags' synchronizers only through the AND that hides them; it rises only while the shards' done flags are steady and falls only once they are low, so each first stage sees one change at a time"
+reason = "the core's stale flag reaches the done flags' synchronizers only through the AND that hides them; it rises only while the shards' done flags are steady and falls once they are low, or at a core reset two cycles before the shards' reset clears them, so each first stage sees one change at a time"
 
 [[crossing]]
 scheme = "qualified"
