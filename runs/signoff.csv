@@ -20,25 +20,25 @@ fcl_shard,setup_slack_ns,0.001068
 fcl_shard,synth_cells,31308
 fcl_shard,timed_endpoints,58220
 fcl_shard,wire_length_um,626669
-fcl_top,bench_fill_first_failed_pct,69.27
+fcl_top,bench_fill_first_failed_pct,71.55
 fcl_top,bench_header_interval_cycles,4
 fcl_top,bench_insert_interval_cycles,16
 fcl_top,bench_latency_cycles,14
 fcl_top,bench_mbist_cycles,3261
 fcl_top,bench_report_limited_insert_interval_cycles,16
-fcl_top,bench_shortframe_insert_cycles,469
-fcl_top,bench_workload_end_ns,7250
-fcl_top,bench_workload_start_ns,3502
-fcl_top,cell_area_um2,7507.11
+fcl_top,bench_shortframe_insert_cycles,458
+fcl_top,bench_workload_end_ns,13256
+fcl_top,bench_workload_start_ns,5760
+fcl_top,cell_area_um2,7558.45
 fcl_top,core_area_um2,379346
 fcl_top,die_area_um2,390211
 fcl_top,excepted_endpoints,1844
 fcl_top,exceptions,13
-fcl_top,hold_slack_ns,0.009728
+fcl_top,hold_slack_ns,0.009447
 fcl_top,max_delays_ns,55.748
 fcl_top,period_ns,0.937
-fcl_top,power_mw,723.059
-fcl_top,setup_slack_ns,0.006062
-fcl_top,synth_cells,38584
-fcl_top,timed_endpoints,86642
-fcl_top,wire_length_um,873440
+fcl_top,power_mw,758.425
+fcl_top,setup_slack_ns,0.015719
+fcl_top,synth_cells,38769
+fcl_top,timed_endpoints,86682
+fcl_top,wire_length_um,886235
