@@ -99,8 +99,8 @@ Contents
 The hand-off does not require a passing sign-off. It copies the report,
 whose verdict is printed at the end of the run, and it is the report's
 verdict that tells whether the views are signed off. The figures below
-come from the hand-off of shard run s30, whose verdict is PASS, and top
-run t30, whose verdict is FAIL (clock slew on one leaf).
+come from the hand-off of shard run s32 and top run t34, whose verdicts
+are both PASS.
 
 Which database
 ~~~~~~~~~~~~~~
@@ -127,7 +127,7 @@ Every step writes its log to ``logs/`` under the step's name.
    * - view
      - read by
      - check
-     - found (s30, t30)
+     - found (s32, t34)
    * - LEF
      - OpenROAD, with the kit's technology LEF (``lef``)
      - class BLOCK, every netlist port a pin of the same direction on one
@@ -147,7 +147,7 @@ Every step writes its log to ``logs/`` under the step's name.
        register, worst setup and hold at each corner against sign-off's
      - every net annotated, no unconstrained logic; slack within 2.09 ps
        of sign-off at the shard (its reference offset at SS, below) and
-       0.39 ps at the top
+       0.74 ps at the top (setup at TT, within its offset of 3.23 ps)
    * - Liberty
      - OpenSTA, the level as a macro in a wrapper of its ports, one corner
        a session (``model_CORNER``)
@@ -176,7 +176,7 @@ all three corners, where sign-off takes the register nearest the mean
 arrival at each corner, so port paths move by the difference between the two
 registers' arrivals. The check step measures that difference at each corner,
 early and late, and the slack step fails where a slack differs from sign-
-off's by more than it (and 0.05 ps for the rounding). In s30 the shard's
+off's by more than it (and 0.05 ps for the rounding). In s32 the shard's
 reference register arrives 2.09 ps before sign-off's at SS, and the scan
 modes' setup, set by a port path, differs by exactly that. A negative slack
 does not stop the hand-off, since the verdict is sign-off's. The written

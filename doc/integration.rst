@@ -273,19 +273,14 @@ output.
 Open items
 ----------
 
-* The top is not signed off. The hand-off of the current figures holds top
-  run t30, which is SIGNOFF FAIL on clock slew at TT on one leaf of 40
-  flops, 34 clock pins over 60 ps (section Sign-off of the figures; its
-  run's list of pending items left that row out, so that the figures show
-  it as not listed, and the project's list now holds it). Every other
-  check of t30 passes. The tree stage now splits such a leaf, and run t31
-  carries that rule; no finished top run has it yet.
-* Flat timing of t30 with s30 passes in every mode (section Flat timing of
-  the figures gives func); the flat clock skew, 94.1 ps against 100,
-  leaves 5.9 ps.
-* The shard views are those of s30, which is signed off. A shard built
-  again will change them, and the top must then be built on them from its
-  floorplan.
+* Both levels are signed off: the hand-off of the current figures holds
+  shard run s32 and top run t34, each SIGNOFF PASS with its figures
+  recorded.
+* Flat timing of t34 with s32 passes in every mode (section Flat timing of
+  the figures gives func); the flat clock skew, 93.1 ps against 100,
+  leaves 6.9 ps.
+* The shard views are those of s32. A shard built again will change them,
+  and the top must then be built on them from its floorplan.
 * The table holds 8,192 slots, but inserts start to fail at about 70% fill
   (the specification asks for 8,192 flows).
 * The top's own logic is over its locked ceiling of 36,000 cells.

@@ -904,7 +904,7 @@ commit.
    * - t34
      - top
      - ``make LEVEL=fcl_top THREADS=10 fix`` of ``8110cce`` on s32's views in the same clone, the clone moved to ``d743616`` (the slew stage) during its global route
-     - final, GDS, views (the slew stage buffered one net, 324.1 ps); ``signoff run --record`` (twelve jobs): **SIGNOFF FAIL** on crossings alone (the stale flag into the done synchronizers, unlisted; ``31a9d88`` lists it), 28 checks passed: electrical worst 283.8 ps, clocks 38 of 38, IR 1.083% VDD, DRC 0; own checks all pass, flat setup +1.0 ps, skew 93.1 ps
+     - final, GDS, views (the slew stage buffered one net, 324.1 ps); ``signoff run --record`` (twelve jobs) at ``b4a83a7``: **SIGNOFF FAIL** on crossings alone (the stale flag into the done synchronizers, unlisted; ``31a9d88`` lists it), 28 checks passed; again at ``22d46b1``: **SIGNOFF PASS**, 29 checks passed, recorded: electrical worst 283.8 ps, clocks 38 of 38, crossings 14 of 14, IR 1.083% VDD, power 758.4 mW, DRC 0; own checks all pass, flat setup +1.0 ps, skew 93.1 ps (``runs/s32_t34_slew_stage.rst``)
      - +15.7
      - 0
      - +9.4 FF

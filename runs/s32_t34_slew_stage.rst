@@ -177,6 +177,41 @@ targets, reset and MBIST simulations (3,202 cycles), flat timing (func
 setup +1.0 ps at SS, hold +9.6 ps at FF) and the flat clock check
 (insertion 571.6 ps, skew 93.1 ps).
 
+That first run was made in the clone at ``b4a83a7``. ``signoff run
+signoff/fcl_top.toml -j 12 --record`` on the same t34 databases, in the
+clone at ``22d46b1`` (the stale flag's entry, and both of its crossing
+reasons worded for a core reset), gave **SIGNOFF PASS**, 29 checks passed,
+in 56 minutes, and wrote the top's rows of ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - slack
+     - setup +15.7 ps at SS (``u_dispatch.grant_key_q[267]_reg`` to
+       ``u_hash.out_sig[22]_reg``), hold +9.4 ps at FF, 72 of 72 items,
+       every mode; output setup at SS +24.8 ps at ``lrn_ready``
+   * - electrical
+     - worst slew 283.8 ps at ``wire17244/A`` at SS, 0 pins over 320;
+       worst capacitance 11.34 fF against 23.04
+   * - clocks
+     - 38 of 38: clock slew 51.5 ps at TT (limit 60), port skew 32.4 ps on
+       ``clk`` at SS (limit 46.85)
+   * - crossings
+     - 14 of 14
+   * - power
+     - 758.4 mW at TT over the workload's full-rate window (5,753 to
+       13,249 ns of the run), each shard counted at its own 89.97 mW
+   * - IR
+     - 1.083% VDD, 1.063% VSS (limit 1.8%)
+   * - DRC, LVS
+     - 258 rules, no violation; LVS traced to the cells' pins
+   * - placement
+     - 47,589 placed cells, cell area 7,558.4 um2, 84.7% utilisation
+   * - mutants, coverage
+     - 29 of 30 and 18 of 20; 99.54% lines, 96.77% branches
+
 The shard's own checks on s32 pass: the scan shift simulation of its 4
 chains (1,640, 1,640, 1,640 and 1,641 flops, no mismatch), the scan-input
 proof and the targets.

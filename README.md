@@ -11,18 +11,28 @@ macros, MBIST through an IEEE 1149.1 TAP and full scan.
 
 ![Top level with the routed shard drawn into each of its eight copies](doc/layout_top.png)
 
-The picture is the routed top (735.8 x 530.3 um) of run t34 after its
-8_ports stage (`8_ports.odb`, before its ECO, not signed off), with the
-final shard of run s32 (164.2 x 238.7 um) drawn into each copy, the south row
-mirrored: macros in orange, standard cells in blue, decaps and fillers left
-out. The channels between shards are kept free of cells. `make picture`
-draws it from the most advanced databases in `build/` (or those named in
-`PICTURE_TOP` and `PICTURE_SHARD`).
+The picture is the final top (735.9 x 530.3 um) of run t34, signed off,
+with the final shard of run s32 (164.2 x 238.7 um) drawn into each copy,
+the south row mirrored: macros in orange, standard cells in blue, decaps
+and fillers left out. The channels between shards are kept free of cells.
+`make picture` draws it from the most advanced databases in `build/` (or
+those named in `PICTURE_TOP` and `PICTURE_SHARD`).
 
 ## Status
 
-The RTL changed in this round, to mend three defects that directed tests
-at the ports found on `8b84e90` (record `runs/s31_t32_mbist_dispatch_power.rst`):
+Both levels of the present RTL are signed off: **SIGNOFF PASS** with
+`signoff run --record` at the shard (run s32) and at the top (run t34, on
+s32's views). Their figures are in `runs/signoff.csv` and in the table
+below, and their record is `runs/s32_t34_slew_stage.rst`.
+`make release` (`signoff run --release` on both levels, which compares
+each level's figures with that record) gives SIGNOFF PASS at both levels
+at `fc35b12` (shard 29 checks, top 30), and `make handoff` builds and
+reads every view of both levels with both verdicts PASS. Two
+specification misses stand in `signoff/pending`, which sign-off's bars do
+not judge: the table's capacity and the top's cell count (open items).
+
+The RTL of this round mends three defects that directed tests at the ports
+found on `8b84e90` (record `runs/s31_t32_mbist_dispatch_power.rst`):
 
 - A memory test request that ended before its test started (start bit
   written 0, `tap_trst_n` or a TMS reset while the block waited to become
@@ -38,89 +48,51 @@ at the ports found on `8b84e90` (record `runs/s31_t32_mbist_dispatch_power.rst`)
 
 The testbench checks each case (`cb33c9a`): the mbist run ends three
 requests before the block is idle, one in each way, and makes a second
-request after a passing test, and the workload run now has a one-shard
-phase with inserts at random phases. Each check fails on `8b84e90` and
-passes on the new RTL. Sign-off now takes power and IR over the workload
-run's full-rate window (`workload_start_ns` to `workload_end_ns`) at both
-levels. The shard's RTL did not change, but its layout is rebuilt, since
-the build folders did not survive to this machine.
+request after a passing test, and the workload run has a one-shard phase
+with inserts at random phases. Each check fails on `8b84e90` and passes on
+the new RTL. Sign-off takes power and IR over the workload run's full-rate
+window (`workload_start_ns` to `workload_end_ns`) at both levels.
 
-The shard is **SIGNOFF PASS** in run s32, `make LEVEL=fcl_shard final gds
-abstract` of `8110cce` in a clean clone with an empty `build/` on a new
-machine, eight threads, with `signoff run --record` (28 checks passed,
-every mode): setup +1.1 ps at SS and hold +9.8 ps at FF, electrical (worst
-slew 315.7 ps against 320), clocks (54.4 ps of clock slew at TT, port skew
-23.2 ps against 46.9), power 90.0 mW over the workload's full-rate window,
-IR 0.482% VDD and 0.444% VSS against 0.6%, DRC (258 rules), LVS, mutants
-(29 of 30, 19 of 20), coverage (99.38% lines, 99.35% branches) and the
-rest. Its record is in `runs/signoff.csv`, and its own checks pass (the
-scan shift simulation of its 4 chains, the scan-input proof, the
-targets). s32's slack, slew, clock and
-wire figures are those of s30, built on the earlier machine; s31, signed
-off on the machine before this one (setup +8.9 ps), was lost with it, and
-the top is now built on s32's views. **The top is not signed off at this
-commit.**
-
-Run t33, the top of this round's RTL on s31's views (record
-`runs/s32_t34_slew_stage.rst`), reached its final stage (setup +3.4 ps at
-SS and hold +9.9 ps at FF in the flow's reading, no routing violation),
-and its `signoff run --record` had **failed electrical** on two pins,
-394.6 and 354.5 ps at SS against 320, with slack and 14 other checks
-passed, when its machine was stopped; its DRC, IR and clock checks had not
-ended. The two pins end repeater nets of about 158 um on the west side,
-each between two `BUFx16f`, whose wire sets the edge: the VT stage and the
-fix stage read both, and neither mends a net by splitting its wire. A new
-top stage, 8_slew (`flow/slew.tcl`), runs between the fix stage and the
-final stage and puts a buffer midway on each net with a pin at 300 ps or
-more in the fix stage's extraction, then routes the nets that change. Run
-t34, the top of this flow on s32's views at ten threads, reached sign-off:
-**SIGNOFF FAIL** on crossings alone, with 28 checks passed (setup +15.7 ps
-at SS, hold +9.4 ps at FF, worst slew 283.8 ps, clocks, IR 1.083%, DRC),
-and every own check passes. The failing crossing, the stale flag into the
-done flags' synchronizers, is listed since `31a9d88`, which passed
-`signoff run --only crossings` on t34; the full `signoff run --record`
-with it is not yet run, so the top is not signed off. The top figures in the table below come from run t30
-on the RTL before this round (`9fcfb5e`), whose RTL differs from the
-present one only in `fcl_mbist_ctrl`, `fcl_dispatch` and `fcl_top`; they
-show where the old layout stood and are not a result of the new RTL.
-
-The tree stage's leaf slew rule (`1feacac`, `2cdca49`, `12059f3`;
-`runs/t30_t31_leaf_slew.rst`) answers t30's clock slew failure below; run
-t31, t30's build with that rule, split the four leaves at 60 ps or more
-and read no leaf at 60 ps at TT in its global route's estimate (worst
-58.6 ps), but it did not reach sign-off, so t33 is the first run to carry
-the rule to the end. RTL freeze was declared at `0bd70d5`; the RTL changes
-since are the Ethernet parser's packed later-beat store (`bb8efeb`) and
-this round's three mends.
-
-Results of the last full build, on the RTL before this round:
-
-- Shard, run s30: `signoff run --record`: **SIGNOFF PASS**, 28 checks
-  passed: slack (setup +1.1 ps at SS, hold +9.8 ps at FF, every mode),
-  electrical (no pin over 320 ps, worst 315.7 ps at SS), clocks (54.4 ps
-  of clock slew at TT, skew 57.5 ps, port skew 23.2 ps against 46.9), IR
-  (0.483% VDD, 0.444% VSS against 0.6%), DRC (258 rules), LVS, goals (die
-  39,182 um2 against 39,600), mutants (29 of 30, 19 of 20), coverage
-  (99.38% lines, 99.35% branches), power (86.1 mW) and the rest. Its own
+- Shard, run s32: `make LEVEL=fcl_shard final gds abstract` of `8110cce`
+  in a clean clone with an empty `build/`, eight threads, and `signoff run
+  --record`: **SIGNOFF PASS**, 28 checks passed, every mode: setup +1.1 ps
+  at SS and hold +9.8 ps at FF, electrical (worst slew 315.7 ps against
+  320), clocks (54.4 ps of clock slew at TT, port skew 23.2 ps against
+  46.9), power 90.0 mW over the workload's full-rate window, IR 0.482% VDD
+  and 0.444% VSS against 0.6%, DRC (258 rules), LVS, mutants (29 of 30, 19
+  of 20), coverage (99.38% lines, 99.35% branches) and the rest. Its own
   checks pass: the scan shift simulation of its 4 chains, the scan-input
-  proof and the targets. s28, the clean rebuild before it, gave the same
-  figures but setup (+0.5 ps).
-- Top, run t30: `signoff run --record`: **SIGNOFF FAIL**, 28 checks
-  passed, clocks failed: slack (setup +6.1 ps at SS, hold +9.7 ps at FF,
-  every mode, with s30's derated views), electrical (worst 295.6 ps at
-  SS), IR (1.036% VDD, 1.017% VSS against 1.8%), DRC of the merged GDS and
-  LVS, goals (die 390,211 um2 against 394,000), mutants (28 of 30, 18 of
-  20), power 723.1 mW; clocks: slew at TT 99.6 ps on one leaf, 34 of 9,012
-  pins over 60 ps, in every mode (port skew passes). Own checks on t30
-  with s30: all pass (above).
-- Top, run t27 (the flow of `6f36645`, on s28's views): SIGNOFF FAIL on
-  electrical alone, 2 pins over 320 ps at SS (358.8 and 329.0 ps) on
-  buffers that the fix stage put on two scan-input repeater chains, which
-  `b14db44` mends (t30: worst 295.6 ps); its flat timing missed setup at
-  SS by 8.2 ps, which the flow's port margin (`c4403c1`, `ca108e5`) mends
-  (t30 with s30: +1.0 ps).
+  proof and the targets.
+- Top, run t34: `make LEVEL=fcl_top THREADS=10 final gds views` on s32's
+  views in the same clone, its layout from `8110cce` with the flow of
+  `d743616` from its 8_ports stage on, and `signoff run --record` at
+  `22d46b1`: **SIGNOFF PASS**, 29 checks passed, every mode: setup +15.7 ps
+  at SS and hold +9.4 ps at FF, electrical (worst slew 283.8 ps at SS
+  against 320), clocks (51.5 ps of clock slew at TT, port skew 32.4 ps on
+  `clk` against 46.9), crossings (14 of 14), power 758.4 mW over the
+  workload's full-rate window, IR 1.083% VDD and 1.063% VSS against 1.8%,
+  DRC of the merged GDS (258 rules), LVS, goals (die 390,211 um2 against
+  394,000), mutants (29 of 30, 18 of 20), coverage (99.54% lines, 96.77%
+  branches) and the rest. Its own checks on t34 with s32 pass: the scan
+  shift simulation of all 36 chains, the scan-input proof, the targets,
+  the reset and MBIST simulations of the final netlists (3,202 core cycles),
+  flat timing in all four modes (func setup +1.0 ps at SS, hold +9.6 ps at
+  FF) and the flat clock check (insertion 571.6 ps, skew 93.1 ps).
 
-What changed in the flow since t27 (records
+The top's slew stage, 8_slew (`flow/slew.tcl`, `d743616`), runs between
+the fix stage and the final stage: it puts a buffer midway on each net
+with an input pin at 300 ps or more in the fix stage's extraction and
+routes the nets that change. It answers run t33, whose sign-off failed
+electrical on two repeater nets of about 158 um on the west side (394.6
+and 354.5 ps at SS against 320), which the VT and fix stages read but do
+not mend, since neither splits a net's wire. In t34 it buffered one net
+(324.1 ps at `wire20261/A`) and routed it with no violation.
+
+The RTL freeze was declared at `0bd70d5`; the RTL changes since are the
+Ethernet parser's packed later-beat store (`bb8efeb`) and this round's
+three mends.
+
+Other flow rules that s32 and t34 carry, added since run t27 (records
 `runs/s30_t29_release_build.rst` and `runs/t30_t31_leaf_slew.rst`):
 
 - The tree stage splits a leaf of registers whose worst flop reaches
@@ -136,89 +108,69 @@ What changed in the flow since t27 (records
   89 and 148 extra congestion iterations in the top's global route (t28,
   t29, against 5 without it), and t29's stopped on one congested tile
   (GRT-0232).
-- `make signoff` runs both levels end to end (four defects of its script
-  were found and mended on its first run, s30), and `make release` runs
+- `make signoff` runs both levels end to end, and `make release` runs
   `signoff run --release` on both levels in folders of their own.
 - Flat timing covers all four modes (setup at SS and hold at FF in each).
-  `make signoff` on t30 read func alone; the eight sessions, rerun
-  afterwards on t30 with s30, pass (the worst, hold +7.5 ps at FF in the
-  scan modes).
 
 | target | specification | measured | from |
 |---|---|---|---|
 | core clock, shard | 0.937 ns at SS with 5% OCV | setup +1.1 ps at SS, hold +9.8 ps at FF, every mode, extracted | `signoff run --record`, s32 |
-| core clock, top | 0.937 ns at SS with 5% OCV | +6.1 ps setup at SS, +9.7 ps hold at FF, every mode, extracted, with s30's derated views | `signoff run --record`, t30 |
-| flat timing | both netlists, each shard copy's SPEF, every mode | func: setup +1.0 ps at SS, hold +9.1 ps at FF, every driver annotated (t27 with s28: -8.2 ps, +9.8 ps); scan_shift and scan_capture: setup +1,543.7 ps at SS, hold +7.5 ps at FF; mbist as func | `make flat-sta`, t30 with s30 |
+| core clock, top | 0.937 ns at SS with 5% OCV | setup +15.7 ps at SS, hold +9.4 ps at FF, every mode, extracted, with s32's derated views | `signoff run --record`, t34 |
+| flat timing | both netlists, each shard copy's SPEF, every mode | func: setup +1.0 ps at SS, hold +9.6 ps at FF, every driver annotated; scan_shift and scan_capture: setup +1,543.6 ps at SS, hold +9.6 ps at FF; mbist as func | `make flat-sta`, t34 with s32 |
 | capacity | 8,192 flows | 8,192 slots; first FAILED insert at 70.4% fill (mean of 8 seeds, worst 66.6%), so about 5,770 flows; with any sequence of moves the block stops at 85.1% (100 seeds). **Miss** | `make fill`, `make fill-limits` |
 | header interval | at most 4.0 cycles a port | 4.0 on each port, in the one-shard phase and in the mixed phase (8b84e90: 4.040, port 1) | bench `workload` of `cb33c9a` |
 | insert interval | at most 16.0 cycles | 16.0 (500 inserts at random phases in 8,000 cycles); 17.2 in a probe with the inserts also in the busy shard at 60% fill, not in the bench (open items) | bench `workload` of `cb33c9a` |
 | latency | at most 15 cycles | 14 | bench `latency` |
-| MBIST, all 80 macros | within 20,000 core cycles | 3,261 in the RTL bench; 3,202 in the gate-level MBIST simulation of the final netlists (t30 with s30) | bench `mbist`, `make mbist-sim` |
-| cells, shard | planned about 24,000, locked ceiling 48,000 | 31,308 at synthesis (28,661 without buffers and ties); 38,769 placed in the final database (s30) (fillers, decaps and taps aside) | `signoff run`, s28 |
-| cells, top | planned about 18,000, locked ceiling 36,000 | 38,769 at synthesis, 35,521 without buffers (`a8292a6`); 47,256 placed in t30 on the RTL before this round. **Over the ceiling** | synthesis of `a8292a6`; `signoff run`, t30 |
-| SLVT share | at most 32% at each level | shard 5.6% (s30), top 5.7% (t30) | target check |
-| shard utilization | 52% routed | 52.4% | `signoff run`, s30 |
-| top aspect | about 1.4:1 | 1.388:1 (735.9 x 530.3 um) | target check, t30 |
+| MBIST, all 80 macros | within 20,000 core cycles | 3,261 in the RTL bench; 3,202 in the gate-level MBIST simulation of the final netlists (t34 with s32) | bench `mbist`, `make mbist-sim` |
+| cells, shard | planned about 24,000, locked ceiling 48,000 | 31,308 at synthesis (28,661 without buffers and ties); 38,769 placed in the final database (fillers, decaps and taps aside) | `signoff run`, s32 |
+| cells, top | planned about 18,000, locked ceiling 36,000 | 38,769 at synthesis, 35,519 without buffers and ties; 47,589 placed in the final database. **Over the ceiling** | `signoff run`, t34 |
+| SLVT share | at most 32% at each level | shard 5.6% (s32), top 6.9% (t34) | target check |
+| shard utilization | 52% routed | 52.4% | `signoff run`, s32 |
+| top aspect | about 1.4:1 | 1.388:1 (735.9 x 530.3 um) | target check, t34 |
 | channels | at most 12 um | 11.79 um in the shard, 10.08 um between shards | target check |
-| insertion delay | 595 ps flat; shares of 320 ps to a shard pin and 225 ps inside (330 and 210 until the clean rebuild, the specification's Clocking section) | flat 536.8 ps over 61,122 flops; the AXI4-Lite tree 593.9 ps (limit 714); shard pins 276.0 to 283.0 ps at SS; inside the shard 222.7 ps mean from its root (s28, whose tree s30 repeats) | `make clock-check`, t30 with s30; s28's final report |
-| skew | 100 ps flat; a share of 65 ps inside a shard (50 until the clean rebuild) | flat 94.1 ps (442.7 to 536.8 ps), 5.9 ps within the limit (t27 with s28: 79.9 ps); the top's own flops 442.7 to 508.0 ps, the shard copies' 468.7 to 536.8 ps; 61.1 to 61.2 ps in each shard copy | `make clock-check`, t30 with s30 |
-| scan | 4 chains a level, within 2%, lockups | shard 4 x 1,640/1,641 (0.06%); top 2,220/2,220/2,220/2,221 (0.05%) with 2 lockup latches; the shift simulation passes the shard's 4 chains (s30) and all 36 of the top (t30) | target check, scan shift |
-| IR drop | 0.6% shard, 1.8% top | shard 0.482% VDD, 0.444% VSS at 90.0 mW, the workload's full-rate window (s32); top 1.036% VDD, 1.017% VSS at 723.1 mW over the whole workload run (t30, before the window) | `signoff run`, s32, t30 |
-| DRC, LVS, antennas | clean | shard (s32) and top (t30, merged GDS) DRC (258 rules) and LVS clean, no routing short (the kit has no antenna rules) | `signoff run`, s32, t30 |
-| coverage | 90% of lines and branches | 99.38% lines, 99.35% branches of the shard's run (s32); 99.54% lines, 96.77% branches of the top's bench (`cb33c9a`) | `signoff run`, s32; `signoff run --only coverage` of `cb33c9a` |
-| mutants | 26 of 30 and 14 of 20 | shard 29 of 30 and 19 of 20 (s32); top 29 of 30 and 18 of 20 (`cb33c9a`, CI); the survivors reasoned equivalent in `doc/test_plan.rst` | `signoff run`, s32; CI of `cb33c9a` |
+| insertion delay | 595 ps flat; shares of 320 ps to a shard pin and 225 ps inside (330 and 210 until the clean rebuild, the specification's Clocking section) | flat 571.6 ps over 61,127 flops; the AXI4-Lite tree 595.5 ps (limit 714); shard pins 307.2 to 317.4 ps at SS; inside the shard 222.7 ps mean from its root (s28; not read in s32) | `make clock-check`, t34 with s32; s28's final report |
+| skew | 100 ps flat; a share of 65 ps inside a shard (50 until the clean rebuild) | flat 93.1 ps (478.5 to 571.6 ps), 6.9 ps within the limit; the top's own flops 478.5 to 551.1 ps, the shard copies' 499.8 to 571.6 ps; 61.1 to 61.2 ps in each shard copy | `make clock-check`, t34 with s32 |
+| scan | 4 chains a level, within 2%, lockups | shard 1,640/1,640/1,640/1,641 (0.06%); top 2,221/2,222/2,221/2,222 (0.05%) with 1 lockup latch; the shift simulation passes the shard's 4 chains (s32) and all 36 of the top (t34 with s32) | target check, scan shift |
+| IR drop | 0.6% shard, 1.8% top | shard 0.482% VDD, 0.444% VSS at 90.0 mW (s32); top 1.083% VDD, 1.063% VSS at 758.4 mW (t34); both over the workload's full-rate window | `signoff run`, s32, t34 |
+| DRC, LVS, antennas | clean | shard (s32) and top (t34, merged GDS) DRC (258 rules) and LVS clean, no routing short (the kit has no antenna rules) | `signoff run`, s32, t34 |
+| coverage | 90% of lines and branches | 99.38% lines, 99.35% branches of the shard's run (s32); 99.54% lines, 96.77% branches of the top's (t34) | `signoff run`, s32, t34 |
+| mutants | 26 of 30 and 14 of 20 | shard 29 of 30 and 19 of 20 (s32); top 29 of 30 and 18 of 20 (t34); the survivors reasoned equivalent in `doc/test_plan.rst` | `signoff run`, s32, t34 |
 
-Each row names its run (the records are in `runs/`): s32 for the shard
-where named and s30 where s32's figure was not read (s32's slack, slew,
-clock and wire figures equal s30's), t30 for the top on the
-RTL before this round, and the bench of `cb33c9a` for the bench figures.
-CI's run on a clean clone of `6730558`, which holds the slew stage
-(`d743616`, `af8d354`), passed (10 passed, 0 failed, 724 s, empty HOME, at
-lowered priority beside t34's ECO stage); the commits after it change the
-README and run records and add a probe.
+Each row names its run (the records are in `runs/`): s32 for the shard,
+t34 with s32 for the top and the flat checks, and the bench of `cb33c9a`
+for the bench figures. The figures are those of `runs/signoff.csv` and of
+the logs of the runs named, read at `fc35b12`.
 
 ### Open items
 
-- The top is not signed off. No top of the present RTL has a sign-off
-  verdict: t33's run was stopped with its machine after electrical had
-  failed on two pins (above) and before its DRC, IR and clock checks had
-  ended. t34 (ten threads, on s32's views) is the first to take the slew
-  stage and the first top since t30 that may reach a verdict; its own
-  checks follow. t30's clock slew failure (row removed from
-  `signoff/pending`, since no run of the present RTL has failed it) is
-  judged there, as t33 did not read it. The ECO's clock-slew rule still
-  resizes a leaf's driver by one size a run, which does not mend a leaf
-  whose wire sets its edge; it is unchanged, since a change would rerun
-  the shard's ECO.
-- The slew stage (`flow/slew.tcl`) has run only outside the flow, on
-  s32's fix stage database with its limit lowered to 290 ps: it buffered
-  two nets, routed them with no violation, and the flow's extraction read
-  their pins at 129.5 and 189.9 ps (293.5 and 315.7 before), setup +2.8
-  ps at SS and hold +10.0 ps at FF; it has not run on a top. Its route
-  goes over the whole level, as the fix stage's does (68 minutes on the
-  shard at two threads). It splits a net once, at
-  the midpoint between its driver and the centre of its sinks, and a net
-  whose sinks lie far apart can keep a slow sink (the ECO's same rule left
-  8 pins over the limit in run s15). Why t33's two 158 um nets were so
-  slow, when t30's repeater nets of up to 200 um passed (worst 295.6 ps),
-  was not read before the machine was replaced: their routing layers and
-  any detour are unknown.
+- The ECO's clock-slew rule resizes a leaf's driver by one size a run,
+  which does not mend a leaf whose wire sets its edge; it is unchanged,
+  since a change would rerun the shard's ECO. t34 passes the clock slew
+  limit (51.5 ps at TT against 60) with the tree stage's leaf split
+  (`runs/t30_t31_leaf_slew.rst`).
+- The slew stage (`flow/slew.tcl`) splits a net once, at the midpoint
+  between its driver and the centre of its sinks, so a net whose sinks lie
+  far apart can keep a slow sink (the ECO's same rule left 8 pins over the
+  limit in run s15), and its route goes over the whole level, as the fix
+  stage's does. It repeats the ECO's midway-buffer rule and the fix
+  route's pin clearing instead of sharing them through `flow/nets.tcl`,
+  since that change would rerun the signed-off shard's later stages. The
+  shard does not take it (its worst pin, 315.7 ps, is 4.3 ps within the
+  limit). Why t33's two 158 um nets were so slow, when t30's repeater
+  nets of up to 200 um passed (worst 295.6 ps), was not read before that
+  machine was replaced: their routing layers and any detour are unknown.
 - 8_ports (`flow/ports.tcl`) examines only the three ready ports that it
   names, and moves a gate only when the gates it drives lie within 50 um
-  of each other. On t33, after the ECO, a probe with the VT stage's
-  extraction read setup at SS of +84.7, +95.6 and +50.1 ps at
-  `ing0_tready`, `ing1_tready` and `lrn_ready` (at the global route
-  stage, -69.7 ps at `ing0_tready` and -75.1 ps at `lrn_ready`); sign-off's
-  own figures at those ports were not read before t33's run was stopped.
-  A wirelength-driven placement sets a gate at the
-  median of its nets, which can leave other output cones with the same
-  detour; no check looks for them.
+  of each other. In t34's sign-off the worst output setup at SS is
+  +24.8 ps, at `lrn_ready`. A wirelength-driven placement sets a gate at
+  the median of its nets, which can leave other output cones with the
+  same detour; no check looks for them.
 - The tree stage does not repeat exactly at one thread count on this
   machine: rerun with its command unchanged (for `c483eff`, which changes
   only the top's), the shard's tree stage set one flop in the other
   orientation. s31's tree database was put back so that s31's later stages
   and sign-off stand. t32 and t33 ran at twelve threads from the global
-  route and tree stages on, their earlier stages at eight; t34 runs at
+  route and tree stages on, their earlier stages at eight; t34 ran at
   ten from its floorplan on (`make signoff`'s `SIGNOFF_THREADS` stays
   eight).
 - Stage times differ by machine: at eight threads the shard took 2.8
@@ -240,38 +192,25 @@ README and run records and add a probe.
   after the start bit's Update-DR. No TAP sequence can capture
   `MBIST_STATUS` sooner, since an IR scan comes first, so no port shows
   the difference.
-- The flat skew, 94.1 ps against 100 on t30 with s30 (79.9 ps on t27),
-  leaves 5.9 ps: the top's own flops now start at 442.7 ps, 26 ps before
-  the shard copies' earliest flop (468.7 ps). In the flow's own clock
-  reports at SS the tree at global route is as t27's (first top flop
-  476.0 ps against 479.4, shard pins 274.4 ps mean against 277.8), and
-  the whole tree is earlier only in the final database (447.9 ps against
-  480.3; shard pins 259.2 ps against 277.7). A probe reads the shard
-  tree's column buffer 14.3 ps earlier in the first detailed route's
-  extraction than in the global route's estimate (246.3 against 260.6
-  ps), so the change comes with the detailed route. In sign-off's SS
-  extraction the shard tree's 12 trunk nets carry 58.3 fF of coupling
-  against t27's 79.7 fF, which fits the shard pins' earlier arrival; why
-  the top's own flops moved further (37 ps at the first against 15 ps at
-  the shard copies' first) is not yet read; the earliest are the 204
-  flops of `u_counters`, 28 ps earlier in a probe of t30's first route
-  than at its global route, where the others move 3 to 21 ps.
-- Release 1.0 is not made: it needs the top signed off by `make signoff`
-  with `--record`, and then `make release` (`signoff run --release` on
-  both levels, which compares its figures with that record). The shard's
-  half passed on s30; on s31 it was stopped with the machine before it
-  ended, and it is not yet run on s32.
-- The hand-off and `doc/integration_figures.rst` are from s30 and t30,
-  on the RTL before this round, and are made again once a top of the
-  present RTL is signed off.
+- The flat skew is 93.1 ps against 100 on t34 with s32, 6.9 ps within
+  the limit: the top's own flops start at 478.5 ps, 21.3 ps before the
+  shard copies' earliest flop (499.8 ps). On t30 a probe placed the top's
+  earlier flops at its detailed route, where the 204 flops of
+  `u_counters` came 28 ps earlier than at global route
+  (`runs/t30_t31_leaf_slew.rst`); the cause is not read.
+- The two levels were built by the flow's make targets in one clean clone
+  with an empty `build/` (the shard at eight threads, the top at ten),
+  and signed off and checked by the commands that `make signoff` runs,
+  each started by hand; `make signoff` itself has not run end to end on
+  the present RTL. Because the tree stage does not repeat exactly (above),
+  a rebuild can differ from s32 and t34 by a flop's orientation.
 - The hand-off's slack step is bounded by the arrival offset between the
   written SDC's one reference register and the one sign-off takes at each
-  corner (`cf06f1a`). `make handoff` on s30 and t30 builds and reads
+  corner (`cf06f1a`). `make handoff` on s32 and t34 builds and reads
   every view of both levels (48 and 53 files, every step passing; the
   slack step within 2.09 ps of sign-off at the shard, its reference
-  offset, and 0.39 ps at the top); the top's views carry t30's FAIL
-  verdict. `doc/integration_figures.rst` is generated from that hand-off
-  and from t30's flat checks.
+  offset at SS, and 0.74 ps at the top). `doc/integration_figures.rst` is
+  generated from that hand-off and from the flat checks of t34 with s32.
 - The shard pins' spread after extraction (40.5 ps in t24 against 11.6 ps
   at global route) comes from the coupling on the shard tree's branch
   wires (0.1 to 26.7 fF against 9 to 18 fF to ground). The spacing rule
@@ -318,6 +257,7 @@ README and run records and add a probe.
 | `designs/`, `signoff/` | sign-off configurations, the locked limits and the open items |
 | `doc/` | specification, interface, design review, floorplan, constraints, scan, integration, hand-off |
 | `runs/` | the table of runs and their records |
+| `runs/probes/` | probes that the records cite, outside the build and CI; each runs at the commit that added it: `spef_read.tcl` at `792e3f6` (t19, t20), `tree_rule_congestion.tcl` at `7d76851` and `ready_ports_sta.tcl` at `ecba1b2` (t32, t33), `slew_pins.tcl` at `1e317c4` (s32) |
 
 ## Tools
 
