@@ -18,7 +18,7 @@ help:
 	@echo "make LEVEL=fcl_shard place synthesis, floorplan, power grid and placement of one level"
 	@echo "make signoff               both levels to GDS, signoff run on each, and the project's own checks on the final levels"
 	@echo "make model                 Murphi models of the learn protocol and shard pipeline (outside CI)"
-	@echo "make fill                  reference model fill test"
+	@echo "make fill                  reference model fill test and its capacity check"
 
 -include flow/synth.mk
 -include flow/pnr.mk

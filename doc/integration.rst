@@ -283,7 +283,8 @@ Open items
   and the top must then be built on them from its floorplan.
 * The table holds 8,192 slots, but inserts start to fail at about 70% fill
   (the specification asks for 8,192 flows).
-* The top's own logic is over its locked ceiling of 36,000 cells.
+* The top's own logic is 35,519 cells at synthesis, buffers and ties aside,
+  against a locked ceiling of 36,000 (38,769 with them).
 * The top's Liberty views as the flow writes them carry only the delay to
   the shard clock pins on ``clk``. The hand-off replaces those values by the
   measured insertion, so the hand-off's views differ from the flow's

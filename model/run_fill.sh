@@ -59,3 +59,26 @@ awk '$3 == "block_pct" {
        }
        printf "FILL unbounded walks_over_16 %d longest %d path_ends %d bound_hits %d\n", long_walks, longest, path_ends, bound_hits
      }' "$out/fill.log"
+
+# Capacity against the specified flow count
+# Every seed must store the whole count before its first FAILED insert. The
+# script fails here after printing every figure, so make fill-limits still
+# gives them all.
+capacity=${FILL_CAPACITY_FLOWS:-8192}
+awk -v capacity="$capacity" '
+  $2 == "first_failed_insert_flows" {
+    seeds++
+    if (worst == "" || $3 < worst) worst = $3
+    if ($3 < capacity) short++
+  }
+  END {
+    if (seeds == 0) {
+      print "FILL capacity_flows FAIL: no first_failed_insert_flows figure in the log"
+      exit 1
+    }
+    if (short > 0) {
+      printf "FILL capacity_flows FAIL: %d of %d seeds store fewer than %d flows before the first FAILED insert, worst %d\n", short, seeds, capacity, worst
+      exit 1
+    }
+    printf "FILL capacity_flows PASS: every seed stores %d flows or more before the first FAILED insert (worst %d, %d seeds)\n", capacity, worst, seeds
+  }' "$out/fill.log"
