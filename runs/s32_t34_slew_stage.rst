@@ -215,3 +215,17 @@ in 56 minutes, and wrote the top's rows of ``runs/signoff.csv``:
 The shard's own checks on s32 pass: the scan shift simulation of its 4
 chains (1,640, 1,640, 1,640 and 1,641 flops, no mismatch), the scan-input
 proof and the targets.
+
+Release and hand-off
+--------------------
+
+In the same clone at ``fc35b12``, after the record, ``signoff run
+--release`` ran on both levels side by side, each in its own folder (five
+jobs for the shard, eight for the top). Both gave **SIGNOFF PASS**: the
+shard with 29 checks and the top with 30, the record comparison with
+``runs/signoff.csv`` included (24 of 24 top figures). ``make handoff``
+beside them wrote 48 files for the shard and 53 for the top, every step
+passing, with the slack step within 2.09 ps of sign-off at the shard (its
+reference offset at SS) and 0.74 ps at the top. ``make integration-figures``
+then wrote ``doc/integration_figures.rst`` from that hand-off and from the
+flat checks of t34 with s32.
