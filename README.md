@@ -23,7 +23,10 @@ those named in `PICTURE_TOP` and `PICTURE_SHARD`).
 Both levels of the present RTL are signed off: **SIGNOFF PASS** with
 `signoff run --record` at the shard (run s32) and at the top (run t34, on
 s32's views). Their figures are in `runs/signoff.csv` and in the table
-below, and their record is `runs/s32_t34_slew_stage.rst`.
+below, and their record is `runs/s32_t34_slew_stage.rst`. The builds and
+checks are the steps that `make signoff` runs, started one by one in one
+clean clone; `make signoff` has not run end to end on this RTL (open
+items).
 `make release` (`signoff run --release` on both levels, which compares
 each level's figures with that record) gives SIGNOFF PASS at both levels
 at `fc35b12` (shard 29 checks, top 30), and `make handoff` builds and
