@@ -144,8 +144,8 @@ Each row names its run (the records are in `runs/`): s32 for the shard,
 t34 with s32 for the top and the flat checks, and the bench of `cb33c9a`
 for the bench figures. The figures are those of `runs/signoff.csv` and of
 the logs of the runs named, read at `fc35b12`. CI's run on a clean clone
-of `f0558cd` passed (10 passed, 0 failed, 12 min 55 s, empty HOME); the
-commit after it changes only this sentence.
+of `0038c5e` passed (10 passed, 0 failed, 13 min 28 s, empty HOME); the
+commits after it change only the README.
 
 ### Open items
 
