@@ -198,11 +198,15 @@ Runs
        in the first cycle after each, each reset alone in mid-traffic (the
        AXI4-Lite one with 40% new flows and 30% exceptions), all
        three together, each reset in each cycle of an AXI4-Lite write, a core
-       reset in each cycle around the MBIST start, ``tap_trst_n`` in each TCK
-       cycle of the scan that starts MBIST
+       reset in each of eight cycles after a burst of exception frames on
+       each port, a core reset in each cycle around the MBIST start,
+       ``tap_trst_n`` in each TCK cycle of the scan that starts MBIST
      - ID and IDCODE read in the first access, counters read zero during a
-       core reset, a DSCP write kept across a core reset and lost to an
-       AXI4-Lite reset, no MBIST where the reset must prevent it, results
+       core reset, every counter zero after each reset that ends a burst
+       (read before the next frame, with an exception result due at the
+       ports in the reset's first cycle on each port at least once) and
+       counting only the frames after it, a DSCP write kept across a core
+       reset and lost to an AXI4-Lite reset, no MBIST where the reset must prevent it, results
        with queue 0 and headers with a reset priority while the AXI4-Lite
        logic is in reset (setup)
    * - ``random`` (``+seed=1``, ``+seed=2``)

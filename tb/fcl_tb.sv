@@ -4003,6 +4003,7 @@ module fcl_tb;
       axil_op write;
       axil_op read;
       logic [127:0] status;
+      int exception_resets [2];
 
       watchdog_cycles = 60000;
 
@@ -4058,6 +4059,56 @@ module fcl_tb;
       join
       wait_ready("core reset in mid-traffic");
       wait_cycles(300);
+
+      // Core reset in each of eight cycles after a burst of exceptions on one
+      // port. Nothing follows the burst, so no frame is in flight at the
+      // reset and every counter must read zero before the next one.
+      traffic_on = 1'b0;
+      learn_period = 0;
+      quiesce("before exception bursts");
+      exception_resets = '{0, 0};
+      for (int port = 0; port < 2; port++) begin
+        for (int offset = 0; offset < 8; offset++) begin
+          string where = $sformatf("core reset %0d cycles after an exception burst on port %0d", offset, port);
+
+          repeat (6) send(special_frame(port[0], $urandom_range(5)));
+          do begin
+            next_cycle();
+          end while (ingress_queue[port].size() > 0 || ingress_frame[port] != null);
+          wait_cycles(offset);
+          core_reset(MIN_CORE_RESET);
+
+          // A header accepted 3 cycles before rst_n fell has its result due at
+          // the ports in the first reset cycle, with its count event still on
+          // its way to the counters
+          foreach (header_accepts[port][i]) begin
+            if (header_accepts[port][i] == core_reset_assert - 3) begin
+              exception_resets[port]++;
+            end
+          end
+
+          // Zero before any new frame
+          wait_ready(where);
+          axil_check(REG_HDR0, 0, {where, " HDR0_COUNT before new frames"});
+          axil_check(REG_HDR1, 0, {where, " HDR1_COUNT before new frames"});
+          axil_check(REG_HIT, 0, {where, " HIT_COUNT before new frames"});
+          axil_check(REG_MISS, 0, {where, " MISS_COUNT before new frames"});
+          axil_check(REG_MISS_DROP, 0, {where, " MISS_DROP before new frames"});
+          axil_check(REG_EXCEPTION, 0, {where, " EXCEPTION_COUNT before new frames"});
+
+          // Only new frames counted
+          repeat (4) send(special_frame(port[0], $urandom_range(5)));
+          quiesce(where);
+          check_counters(where);
+        end
+      end
+      $display("BENCH resets exception bursts: %0d and %0d of 8 core resets on ports 0 and 1 met an exception due in their first cycle",
+               exception_resets[0], exception_resets[1]);
+      if (exception_resets[0] == 0 || exception_resets[1] == 0) begin
+        fail("bench setup: on some port no core reset met an exception result on its way to the counters");
+      end
+      learn_period = 8;
+      traffic_on = 1'b1;
 
       // AXI4-Lite reset alone in mid-traffic, then a write and a read in its
       // first cycle. More misses and exceptions than usual, and a queue other
