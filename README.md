@@ -83,6 +83,17 @@ window (`workload_start_ns` to `workload_end_ns`) at both levels.
   flat timing in all four modes (func setup +1.0 ps at SS, hold +9.6 ps at
   FF) and the flat clock check (insertion 571.6 ps, skew 93.1 ps).
 
+The resets run also checks the event counters across a core reset
+(`6fc065b`). It asserts a core reset of the minimum length in each of
+eight cycles after a burst of exception frames on each port, reads every
+counter as zero before the next frame and then compares the counts of the
+frames after it. It fails on a copy of the merge whose exception event
+register keeps its value through the reset, which every earlier run
+passed. This bench has run on the RTL only (CI's bench, coverage and
+mutant draw). The gate-level runs in the sign-off of s32 and t34 used the
+bench before it. They need each level's final netlist, which this machine
+has not rebuilt, so they have not run with the new case.
+
 The top's slew stage, 8_slew (`flow/slew.tcl`, `d743616`), runs between
 the fix stage and the final stage: it puts a buffer midway on each net
 with an input pin at 300 ps or more in the fix stage's extraction and
@@ -144,11 +155,17 @@ Each row names its run (the records are in `runs/`): s32 for the shard,
 t34 with s32 for the top and the flat checks, and the bench of `cb33c9a`
 for the bench figures. The figures are those of `runs/signoff.csv` and of
 the logs of the runs named, read at `fc35b12`. CI's run on a clean clone
-of `0038c5e` passed (10 passed, 0 failed, 13 min 28 s, empty HOME); the
-commits after it change only the README.
+of `6fc065b` passed (10 passed, 0 failed, 11 min 43 s, empty HOME), with
+the top's coverage at 99.54% of lines and 96.77% of branches and its
+mutant draw at 29 of 30 and 18 of 20, as in t34; the commits after it
+change only the README.
 
 ### Open items
 
+- Sign-off's gate-level runs (gatesim) have not run with the resets
+  run's counter check of `6fc065b`, since they need the final netlists of
+  both levels, which this machine has not rebuilt. The check has run on
+  the RTL only.
 - The ECO's clock-slew rule resizes a leaf's driver by one size a run,
   which does not mend a leaf whose wire sets its edge; it is unchanged,
   since a change would rerun the shard's ECO. t34 passes the clock slew
